@@ -1,0 +1,165 @@
+========================
+Sargasso-MJE plan review
+========================
+
+The plan of Sargasso-MJE was reviewed against its requirements before any
+design work. The review worked concrete cases through the plan step by step
+and kept only faults that it could show with a failing case. Findings DR-1 to
+DR-7 come from the first reading and DR-8 to DR-11 from a second reading of
+the fixed plan. Every fix below is part of the specification, and each row
+names the testbench run (``+test=NAME``) or sign-off run that fails if the
+fault comes back.
+
+A fault is high when it returns wrong data, loses data, hangs a port or lets a
+sign-off run pass a design that breaks a limit. It is medium when it misses a
+target or leaves firmware unable to recover without a reset. No run named here
+has been done yet, so the state column says where its result will be kept.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 26 7 29 14 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run
+     - State
+   * - DR-1
+     - The host credits of bank 2 are used up. The host port accepts X to P1
+       for a page X of bank 2, and the update waits in the input buffer. A
+       lookup of X two cycles later reads the older X to P0 in the bank and
+       returns P0, and does so for as long as the credit wait lasts.
+     - high
+     - In its dispatch cycle every lookup is compared with both input
+       buffers, and the newest match replaces the bank's reply. A lookup
+       presented in cycle c reflects exactly the updates accepted in cycles up
+       to and including c.
+     - ``+test=order``
+     - Not run yet. Result in the run records.
+   * - DR-2
+     - X to P1 enters the host queue of bank 1 behind three other updates,
+       and X to P2 enters the empty GC queue one cycle later. An alternating
+       arbiter applies P2 first and P1 last, so the cache ends with P1 while a
+       lookup in between returned P2. At the top, a GC update with a credit
+       can also pass an older host update of X that waits for one.
+     - high
+     - Bank queue entries carry an arrival stamp and the older head goes
+       first, the host head in a tie. At the top a buffer head waits while
+       the other port's buffer holds an older update of the same page.
+       Updates of one page apply in acceptance order.
+     - ``+test=order``
+     - Not run yet. Result in the run records.
+   * - DR-3
+     - With the caches full and both ports saturated, about 1.8 records a
+       cycle reach the dirty counts. Two records fall in one file half of the
+       time, so a pair taken in order retires 1.5 records a cycle, and the
+       accepted rate falls to about 1.5, below the 1.6 target.
+     - medium
+     - Each file has a queue of 4 to 8 operations, filled by its file bit.
+       The merge stalls only when the queue it needs is full, which the model
+       puts at about 1.8 records a cycle.
+     - ``+test=rate`` (figure ``updates_per_kcycle``)
+     - Not run yet. Result in the run records.
+   * - DR-4
+     - With ``wb_ready`` held low, more segments cross the threshold than a
+       request queue can hold, and a segment that found it full is never
+       requested. Separately, an increment that read N before a clear writes
+       N + 1 after it, so the clear is lost. A threshold wider than the 16-bit
+       counts is never reached.
+     - high
+     - A pending bit per segment is set at or above a 16-bit threshold, and a
+       round-robin search over the bits drives ``wb_segment``. The clear goes
+       through the same operation queue and read-modify-write path, behind the
+       increments of its cycle. Counts saturate at 65,535.
+     - ``+test=writeback``
+     - Not run yet. Result in the run records.
+   * - DR-5
+     - At full load about 15 updates arrive in one ``pclk`` cycle, so a
+       counter kept on ``pclk`` behind a handshake misses most of them. A
+       flush write whose handshake is cut by ``rst_n`` alone is replayed or
+       lost after the reset, or leaves a toggle handshake out of phase.
+       ``presetn`` alone returns the registers to their defaults while
+       ``clk`` keeps the old copies.
+     - high
+     - Registers and counters are in the ``clk`` domain. Each access crosses
+       once by request and acknowledge, and both ends of the crossing are
+       reset by either reset. An access while ``clk`` is in reset or sweeping
+       completes at once with ``apb_pslverr`` = 1.
+     - ``+test=reset_apb``, ``+test=reset_clk``, ``+test=apb``
+     - Not run yet. Result in the run records.
+   * - DR-6
+     - The top leaves reset before the banks and, with eight credits and
+       ready high, sends updates to a bank still in reset or in its sweep.
+       They are lost with their credits, the counters stay at 0 and the port
+       hangs. Registers behind a closed clock gate never see the reset.
+     - high
+     - All leaves of the reset tree have the same number of stages. Clock
+       gates are open during reset. ``hu_ready`` and ``gu_ready`` stay low
+       until all four ``st_ready``, the dirty-count sweep and
+       ``CTRL.enable``. The engine leaves reset disabled, so firmware writes
+       the sequence start first and no sequence number is reused.
+     - ``+test=reset_clk``, on the RTL and on the netlists
+     - Not run yet. Result in the run records.
+   * - DR-7
+     - X to P2 is cached while the flash map holds X to P1. A double-bit error
+       hits the entry, the lookup answers a miss, and the read path returns
+       the data of P1 without an error. The next fill overwrites the way and
+       X to P2 never reaches the journal. The page buffers carry no check
+       bits either.
+     - high
+     - A poison flop per set makes every lookup of the set return
+       ``lk_rsp_error`` = 1, and the bank and set are reported to firmware. An
+       APB-controlled injection reaches all ECC paths. The CRC-32C is
+       computed as words enter the page buffer.
+     - ``+test=ecc``, ``+test=journal``
+     - Not run yet. Result in the run records.
+   * - DR-8
+     - A lookup reads a set in the cycle before an update of the same page
+       writes it. The update has left the queue and pipeline compare, and the
+       SRAM returned the old word, so the reply is the old mapping although
+       the update was accepted before the lookup.
+     - high
+     - The lookup compare also holds the entry written in the cycle after the
+       lookup's SRAM read.
+     - ``+test=order``
+     - Not run yet. Result in the run records.
+   * - DR-9
+     - When a reset is asserted, its synchroniser output in the other domain
+       falls asynchronously. Registers of that domain, whose clock is
+       running, sample it through their synchronous resets as data at any
+       point of the cycle and can go metastable or leave reset in different
+       cycles, which breaks the APB handshake.
+     - high
+     - ``mje_reset_sync`` has two retiming stages after its asynchronous
+       stages, so its output changes only on a clock edge. Each end of the
+       handshake is held in reset by the resets of both domains. RTL
+       simulation cannot show metastability, so the structure is the fix and
+       the crossing check of the sign-off is the evidence.
+     - ``+test=reset_apb``, ``+test=reset_clk``, sign-off crossing check
+     - Not run yet. Results in the run records.
+   * - DR-10
+     - A poisoned set could not be named or cleared through the ports of the
+       bank, so ``POISON`` and ``POISON_CLEAR`` had nothing to act on, and a
+       second poisoned set was lost.
+     - medium
+     - The bank reports its lowest poisoned set on ``st_poison_valid`` and
+       ``st_poison_set``, clears one with ``pc_valid`` and ``pc_set``, and
+       takes the injection on ``ij_valid`` and ``ij_mask``. A firmware clear
+       clears the poison flop, and the next poisoned set is then reported.
+     - ``+test=ecc``
+     - Not run yet. Result in the run records.
+   * - DR-11
+     - The top's IR-drop budget counted the top's own cells and SRAMs only.
+       The current of the four partitions, at least 40 mW of SRAM power and
+       their logic, also flows through the top mesh and was left out.
+     - high
+     - The top's IR analysis loads the supply pins of each bank with that
+       bank's full power, SRAMs and logic, from the bank's own sign-off run.
+     - Top IR run
+     - Top IR run not done yet.
+
+The review also noted a budget risk that is not a fault. Edge 7 of the lookup
+path (correction, compare and way select) is estimated at about 1.0 ns of the
+1.14 ns available in LVT cells and does not close in RVT. It is the first path
+read after each synthesis.
