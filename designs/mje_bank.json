@@ -1,0 +1,100 @@
+{
+  "top": "mje_bank",
+  "files": [
+    "rtl/mje_pkg.sv",
+    "rtl/mje_bank.sv",
+    "rtl/mje_bank_lookup_forward.sv",
+    "rtl/mje_bank_plru.sv",
+    "rtl/mje_bank_poison.sv",
+    "rtl/mje_bank_queue.sv",
+    "rtl/mje_clock_gate.sv",
+    "rtl/mje_secded_decode.sv",
+    "rtl/mje_secded_encode.sv",
+    "rtl/mje_sram_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mje_tb",
+    "files": [
+      "rtl/mje_apb.sv",
+      "rtl/mje_apb_port.sv",
+      "rtl/mje_crc32c.sv",
+      "rtl/mje_dirty.sv",
+      "rtl/mje_dirty_file.sv",
+      "rtl/mje_dirty_queue.sv",
+      "rtl/mje_dirty_search.sv",
+      "rtl/mje_evict_merge.sv",
+      "rtl/mje_journal.sv",
+      "rtl/mje_journal_buffers.sv",
+      "rtl/mje_journal_packer.sv",
+      "rtl/mje_journal_stream.sv",
+      "rtl/mje_lookup_port.sv",
+      "rtl/mje_regs.sv",
+      "rtl/mje_regs_counters.sv",
+      "rtl/mje_reply_xbar.sv",
+      "rtl/mje_request_xbar.sv",
+      "rtl/mje_reset_sync.sv",
+      "rtl/mje_reset_tree.sv",
+      "rtl/mje_rf_128x64.sv",
+      "rtl/mje_spine_evict_fifo.sv",
+      "rtl/mje_spine_order.sv",
+      "rtl/mje_sram_256x128.sv",
+      "rtl/mje_station_reply.sv",
+      "rtl/mje_station_request.sv",
+      "rtl/mje_sync.sv",
+      "rtl/mje_update_port.sv",
+      "rtl/sargasso_mje.sv",
+      "tb/mje_tb_pkg.sv",
+      "tb/mje_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=latency",
+      "+test=order",
+      "+test=sets",
+      "+test=ecc",
+      "+test=journal",
+      "+test=writeback",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mje_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mje_bank/setup.tcl",
+    "sdc": [
+      "constraints/mje_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
