@@ -614,9 +614,14 @@ Where requests meet
        that cycle on return the GC mapping.
    * - Host and GC updates of X accepted in different cycles
      - They apply in acceptance order, whatever the queue fill and credits.
-   * - Back-to-back updates to one set
+   * - Back-to-back updates to one set from one port
      - The outcome (entries, pseudo-LRU state, evictions) is that of applying
-       them one at a time in acceptance order, host first within a cycle.
+       them one at a time in acceptance order.
+   * - Updates to different pages of one set from both ports
+     - They apply in the order in which they reach the bank, which depends on
+       the credits of each port, so the choice of victims among them is free
+       as seen at the ports. Updates to one page still apply in acceptance
+       order.
    * - Eviction of X while a lookup of X is in flight
      - The reply is the mapping if the lookup's SRAM read came before the
        write that evicts X, and a miss otherwise, the mapping then being in
