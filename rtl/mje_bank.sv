@@ -534,14 +534,18 @@ module mje_bank
   logic [NUM_WAYS-1:0] way_hit;
   logic forward_new_set;
   logic forward_old_set;
+  logic [NUM_WAYS-1:0] write_way_new;
+  logic [NUM_WAYS-1:0] write_way_old;
 
   assign forward_new_set = write_valid[1] & (write_entry[1].set == c_set);
   assign forward_old_set = write_valid[0] & (write_entry[0].set == c_set);
+  assign write_way_new = write_entry[1].way;
+  assign write_way_old = write_entry[0].way;
 
   always_comb begin
     for (int way = 0; way < NUM_WAYS; way++) begin
-      forward_new[way] = forward_new_set & write_entry[1].way[way];
-      forward_old[way] = forward_old_set & write_entry[0].way[way];
+      forward_new[way] = forward_new_set & write_way_new[way];
+      forward_old[way] = forward_old_set & write_way_old[way];
       if (forward_new[way]) begin
         view[way] = write_data_entry[1];
       end else if (forward_old[way]) begin

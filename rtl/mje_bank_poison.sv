@@ -44,12 +44,14 @@ module mje_bank_poison
   always_comb begin
     logic [NUM_SETS-1:0] any;
     logic [NUM_SETS-1:0][SET_BITS-1:0] index;
+    logic [SET_BITS-1:0] pair_index;
     any = poison;
     index = '0;
     for (int level = 0; level < SET_BITS; level++) begin
       for (int node = 0; node < (NUM_SETS >> (level + 1)); node++) begin
-        index[node] = any[2 * node] ? index[2 * node] : index[2 * node + 1];
-        index[node][level] = ~any[2 * node];
+        pair_index = any[2 * node] ? index[2 * node] : index[2 * node + 1];
+        pair_index[level] = ~any[2 * node];
+        index[node] = pair_index;
         any[node] = any[2 * node] | any[2 * node + 1];
       end
     end

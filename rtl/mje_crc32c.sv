@@ -43,20 +43,21 @@ module mje_crc32c (
     return value;
   endfunction
 
-  function automatic logic [31:0][127:0] data_matrix();
-    logic [31:0][127:0] matrix;
+  // each matrix is a flat vector with row j at bits j*width and up, since Icarus takes no packed 2-D parameter
+  function automatic logic [32*128-1:0] data_matrix();
+    logic [32*128-1:0] matrix;
     logic [31:0] column;
     for (int i = 0; i < WIDE_BITS; i++) begin
       column = serial_update(32'd0, 128'd1 << i, WIDE_BITS);
       for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+        matrix[j * WIDE_BITS + i] = column[j];
       end
     end
     return matrix;
   endfunction
 
-  function automatic logic [31:0][31:0] state_matrix(input logic undo);
-    logic [31:0][31:0] matrix;
+  function automatic logic [32*32-1:0] state_matrix(input logic undo);
+    logic [32*32-1:0] matrix;
     logic [31:0] column;
     for (int i = 0; i < 32; i++) begin
       if (undo) begin
@@ -65,18 +66,18 @@ module mje_crc32c (
         column = serial_update(32'd1 << i, 128'd0, WIDE_BITS);
       end
       for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+        matrix[j * 32 + i] = column[j];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][127:0] DATA_WIDE = data_matrix();
-  localparam logic [31:0][31:0] STATE_WIDE = state_matrix(1'b0);
+  localparam logic [32*128-1:0] DATA_WIDE = data_matrix();
+  localparam logic [32*32-1:0] STATE_WIDE = state_matrix(1'b0);
 
   // a short word is updated as 128 bits with its top 32 bits zero,
   // and those 32 zero bits are taken off again at the output
-  localparam logic [31:0][31:0] STATE_UNDO = state_matrix(1'b1);
+  localparam logic [32*32-1:0] STATE_UNDO = state_matrix(1'b1);
 
   // first word folded into the initial value
   localparam logic [31:0] FIRST_WIDE = serial_update(32'hFFFFFFFF, 128'd0, WIDE_BITS);
@@ -93,7 +94,7 @@ module mje_crc32c (
   // data term
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      data_term[j] = ^(data & DATA_WIDE[j]);
+      data_term[j] = ^(data & DATA_WIDE[j * WIDE_BITS +: WIDE_BITS]);
     end
   end
 
@@ -116,8 +117,8 @@ module mje_crc32c (
   // state update
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      carried[j] = ^(state & STATE_WIDE[j]);
-      undone[j] = ^(state & STATE_UNDO[j]);
+      carried[j] = ^(state & STATE_WIDE[j * 32 +: 32]);
+      undone[j] = ^(state & STATE_UNDO[j * 32 +: 32]);
     end
   end
 

@@ -26,7 +26,7 @@ module mje_journal_packer
   localparam int WORD_HALVES = 64;
   localparam int HEADER_HALVES = 24;
   localparam logic [8:0] PAGE_RECORDS = 9'd495;
-  localparam record_t PADDING = '{op: OP_PAD, ppn: '0, lpn: '0};
+  localparam record_t PADDING = {OP_PAD, {PPN_BITS{1'b0}}, {LPN_BITS{1'b0}}};
 
   typedef enum logic [1:0] {
     FILL,

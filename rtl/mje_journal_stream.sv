@@ -22,9 +22,10 @@ module mje_journal_stream (
   logic         in_flight_last;
   logic [1:0]   held;
   logic [2:0]   skid_valid;
-  logic [128:0] skid_first;
-  logic [128:0] skid_second;
-  logic [128:0] incoming;
+  logic         skid_first_last;
+  logic [127:0] skid_first_data;
+  logic         skid_second_last;
+  logic [127:0] skid_second_data;
   logic         pop;
   logic         skid0_load;
   logic         skid1_load;
@@ -56,13 +57,14 @@ module mje_journal_stream (
   end
 
   always_ff @(posedge clk) begin
-    if (read_enable) begin
+    if (!rst_n) begin
+      in_flight_last <= 1'b0;
+    end else if (read_enable) begin
       in_flight_last <= read_address == 8'd255;
     end
   end
 
   // output queue
-  assign incoming = {in_flight_last, read_data};
   assign pop = jr_tvalid & jr_tready;
 
   always_ff @(posedge clk) begin
@@ -83,14 +85,28 @@ module mje_journal_stream (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!rst_n) begin
+      jr_tlast <= 1'b0;
+    end else if (pop) begin
       if (held[0]) begin
-        {jr_tlast, jr_tdata} <= skid_first;
+        jr_tlast <= skid_first_last;
       end else begin
-        {jr_tlast, jr_tdata} <= incoming;
+        jr_tlast <= in_flight_last;
       end
     end else if (!jr_tvalid) begin
-      {jr_tlast, jr_tdata} <= incoming;
+      jr_tlast <= in_flight_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (held[0]) begin
+        jr_tdata <= skid_first_data;
+      end else begin
+        jr_tdata <= read_data;
+      end
+    end else if (!jr_tvalid) begin
+      jr_tdata <= read_data;
     end
   end
 
@@ -111,16 +127,35 @@ module mje_journal_stream (
     .gclk    (skid1_clock)
   );
 
+  // both gates are open during reset, so the last flags take their reset
+  always_ff @(posedge skid0_clock) begin
+    if (!rst_n) begin
+      skid_first_last <= 1'b0;
+    end else if (pop && held[1]) begin
+      skid_first_last <= skid_second_last;
+    end else begin
+      skid_first_last <= in_flight_last;
+    end
+  end
+
   always_ff @(posedge skid0_clock) begin
     if (pop && held[1]) begin
-      skid_first <= skid_second;
+      skid_first_data <= skid_second_data;
     end else begin
-      skid_first <= incoming;
+      skid_first_data <= read_data;
     end
   end
 
   always_ff @(posedge skid1_clock) begin
-    skid_second <= incoming;
+    if (!rst_n) begin
+      skid_second_last <= 1'b0;
+    end else begin
+      skid_second_last <= in_flight_last;
+    end
+  end
+
+  always_ff @(posedge skid1_clock) begin
+    skid_second_data <= read_data;
   end
 
 endmodule

@@ -10,21 +10,21 @@ module mje_secded_decode
 
   localparam logic [6:0] CHECK_INVERT = 7'b0000011;
 
-  function automatic logic [56:0][5:0] data_positions();
-    logic [56:0][5:0] result;
+  function automatic logic [57*6-1:0] data_positions();
+    logic [57*6-1:0] result;
     int index;
     result = '0;
     index = 0;
     for (int position = 3; position < 64; position++) begin
       if ((position & (position - 1)) != 0) begin
-        result[index] = 6'(position);
+        result[index * 6 +: 6] = 6'(position);
         index++;
       end
     end
     return result;
   endfunction
 
-  localparam logic [56:0][5:0] POSITION = data_positions();
+  localparam logic [57*6-1:0] POSITION = data_positions();
 
   logic [5:0] syndrome;
   logic parity_error;
@@ -37,7 +37,7 @@ module mje_secded_decode
   always_comb begin
     syndrome = codeword[62:57] ^ CHECK_INVERT[5:0];
     for (int j = 0; j < 57; j++) begin
-      syndrome = syndrome ^ (POSITION[j] & {6{codeword[j]}});
+      syndrome = syndrome ^ (POSITION[j * 6 +: 6] & {6{codeword[j]}});
     end
   end
 
@@ -53,7 +53,7 @@ module mje_secded_decode
   // a parity error with a data position in the syndrome flips that bit
   always_comb begin
     for (int j = 0; j < 57; j++) begin
-      flip[j] = parity_error_q & (syndrome_q == POSITION[j]);
+      flip[j] = parity_error_q & (syndrome_q == POSITION[j * 6 +: 6]);
     end
   end
 

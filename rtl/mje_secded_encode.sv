@@ -9,21 +9,21 @@ module mje_secded_encode
   localparam logic [6:0] CHECK_INVERT = 7'b0000011;
 
   // hamming position of each data bit, skipping the powers of two
-  function automatic logic [56:0][5:0] data_positions();
-    logic [56:0][5:0] result;
+  function automatic logic [57*6-1:0] data_positions();
+    logic [57*6-1:0] result;
     int index;
     result = '0;
     index = 0;
     for (int position = 3; position < 64; position++) begin
       if ((position & (position - 1)) != 0) begin
-        result[index] = 6'(position);
+        result[index * 6 +: 6] = 6'(position);
         index++;
       end
     end
     return result;
   endfunction
 
-  localparam logic [56:0][5:0] POSITION = data_positions();
+  localparam logic [57*6-1:0] POSITION = data_positions();
 
   logic [56:0] data;
   logic [5:0] hamming;
@@ -34,7 +34,7 @@ module mje_secded_encode
   always_comb begin
     hamming = '0;
     for (int j = 0; j < 57; j++) begin
-      hamming = hamming ^ (POSITION[j] & {6{data[j]}});
+      hamming = hamming ^ (POSITION[j * 6 +: 6] & {6{data[j]}});
     end
   end
 
