@@ -1,0 +1,47 @@
+BUILD_DIR ?= build
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+STA ?= sta
+
+# four-state reset check, on the RTL or, with XCHECK_NETLISTS set, on the top and bank netlists
+XCHECK_NETLISTS ?=
+
+# scan netlists of each level
+SCAN_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
+SCAN_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
+
+# flat timing, one session for each mode and corner
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
+FLAT_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
+
+.PHONY: xcheck scan-flush scan-flush-bank scan-flush-top flat-timing
+
+xcheck:
+	python3 scripts/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck \
+		$(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist))
+
+scan-flush: scan-flush-bank scan-flush-top
+
+scan-flush-bank:
+	python3 scripts/scan_flush/scan_flush.py $(SCAN_BANK_NETLIST) --top mje_bank --chains 2 \
+		--clock clk --work $(CHECKS_DIR)/scan_flush/mje_bank
+
+scan-flush-top:
+	python3 scripts/scan_flush/scan_flush.py $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) --top sargasso_mje --chains 10 \
+		--clock clk --clock pclk --work $(CHECKS_DIR)/scan_flush/sargasso_mje
+
+# every session runs, and the target fails if any of them failed
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in $(FLAT_CORNERS); do \
+			MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_BANK_NETLIST) \
+			REPORT=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.rpt \
+			$(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 \
+				|| status=1; \
+			grep '^FLAT_TIMING' $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
