@@ -1,25 +1,37 @@
--- Update pipeline of one bank on one set, cycle by cycle, with lookups that
--- take the SRAM slot first.  Stages: read (the update's SRAM read), data (read
--- data registered), compare (correct, compare, choose the way, registered into
--- the write register), write (when the slot is free).  Updates carry their
--- arrival number as their mapping.
+-- One set of one bank, cycle by cycle as mje_bank runs it: the input
+-- registers, both queues and their arbiter, the shared SRAM slot, the read,
+-- data and way select stages, the write buffer, the eviction queue, and the
+-- lookup path with its compare against the input registers and the queues.
+-- The mapping an update writes is its arrival number, which also orders the
+-- queue entries as their stamps do (host first within a cycle).
 --
--- Left out: ECC (a corrected word is modelled as the word itself), the second
--- queue and its arbiter (update_order.m), the eviction queue and its credits,
--- other sets.  The set has two ways, so the tree is one bit.  The arrival
--- number stands for the bank's arrival stamp, whose width update_order.m
--- checks.
+-- Left out: ECC and poison (a word reads back as written), other sets (the
+-- sweep writes them in its first cycle, and their updates and lookups only
+-- take slots), ways 2 and 3 (the two ways are one pair of the tree, and only
+-- that pair's bit is kept), stamp wrap (update_order.m checks it), the
+-- eviction credit counter (the top may take the head record in any cycle),
+-- and a second checked lookup in flight. A lookup that is not checked still
+-- takes its slot, so lookups can fill every cycle.
 
 const
   NUM_UPDATES: 4;
   NUM_TAGS: 3;
   QUEUE_DEPTH: 2;
+  WRITE_DEPTH: 2;
+  EVICT_DEPTH: 2;
+  INIT_CYCLES: 2;
+  HOST: 0;
+  GC: 1;
+  LOOKUP_NONE: NUM_TAGS;
 
 type
   tag_t: 0..NUM_TAGS - 1;
   way_t: 0..1;
+  port_t: 0..1;
   id_t: 0..NUM_UPDATES;
-  choice_t: 0..NUM_TAGS;
+  slot_t: 0..QUEUE_DEPTH - 1;
+  send_t: 0..NUM_TAGS;
+  lookup_t: 0..NUM_TAGS + 1;
 
   entry_t: record
     valid: boolean;
@@ -29,60 +41,105 @@ type
 
   set_t: array[way_t] of entry_t;
 
-  update_t: record
+  queued_t: record
     valid: boolean;
     tag: tag_t;
     id: id_t;
   end;
 
-  data_stage_t: record
-    valid: boolean;
-    tag: tag_t;
-    id: id_t;
-    ways: set_t;
-    plru: way_t;
-  end;
+  queue_t: array[slot_t] of queued_t;
 
-  write_stage_t: record
-    valid: boolean;
-    way: way_t;
-    entry: entry_t;
-    plru: way_t;
-  end;
-
-  written_t: record
+  pending_t: record
     valid: boolean;
     way: way_t;
     entry: entry_t;
   end;
 
-  lookup_t: record
+  choice_t: record
+    hit: boolean;
+    free: boolean;
+    way: way_t;
+    victim: entry_t;
+    tree: way_t;
+  end;
+
+  lookup_a_t: record
     valid: boolean;
+    checked: boolean;
     tag: tag_t;
-    cutoff: id_t;
     expected: id_t;
-    ways: set_t;
   end;
 
-  result_t: record
-    way: way_t;
-    evicted: entry_t;
-    plru: way_t;
+  lookup_b_t: record
+    valid: boolean;
+    skip: boolean;
+    tag: tag_t;
+    expected: id_t;
+    port_hit: boolean;
+    port_value: id_t;
+    host_match: array[slot_t] of boolean;
+    gc_match: array[slot_t] of boolean;
+  end;
+
+  lookup_c_t: record
+    valid: boolean;
+    skip: boolean;
+    tag: tag_t;
+    expected: id_t;
+    forward_hit: boolean;
+    forward_value: id_t;
+  end;
+
+  lookup_d_t: record
+    valid: boolean;
+    skip: boolean;
+    expected: id_t;
+    hit_value: id_t;
+    forward_hit: boolean;
+    forward_value: id_t;
+  end;
+
+  update_b_t: record
+    valid: boolean;
+    tag: tag_t;
+    id: id_t;
+  end;
+
+  update_c_t: record
+    valid: boolean;
+    tag: tag_t;
+    id: id_t;
+    tree: way_t;
   end;
 
 var
+  init_busy: boolean;
+  init_count: 0..INIT_CYCLES - 1;
+  st_ready: boolean;
+
   sram: set_t;
+  read_data: set_t;
   plru: way_t;
-  queue: array[0..QUEUE_DEPTH - 1] of update_t;
-  read_stage: update_t;
-  data_stage: data_stage_t;
-  write_stage: write_stage_t;
-  last_write: written_t;
-  lookup_read: lookup_t;
-  lookup_data: lookup_t;
-  lookup_compare: lookup_t;
+
+  port_in: array[port_t] of update_b_t;
+  queue: array[port_t] of queue_t;
+  credit_out: array[port_t] of boolean;
+  top_credits: array[port_t] of 0..QUEUE_DEPTH;
+
+  lookup_a: lookup_a_t;
+  lookup_b: lookup_b_t;
+  lookup_c: lookup_c_t;
+  lookup_d: lookup_d_t;
+
+  update_b: update_b_t;
+  update_c: update_c_t;
+  c_ways: set_t;
+  write_buffer: array[0..WRITE_DEPTH - 1] of pending_t;
+
+  evict_queue: array[0..EVICT_DEPTH - 1] of entry_t;
 
   arrived: id_t;
+  tags_used: 0..NUM_TAGS;
   newest: array[tag_t] of id_t;
   evicted: array[1..NUM_UPDATES] of boolean;
   reference: set_t;
@@ -95,70 +152,163 @@ begin
   undefine item.id;
 end;
 
-procedure clear_update(var item: update_t);
+procedure clear_queued(var item: queued_t);
 begin
-  item.valid := false;
-  undefine item.tag;
-  undefine item.id;
-end;
-
-procedure clear_lookup(var item: lookup_t);
-begin
-  item.valid := false;
   undefine item;
   item.valid := false;
 end;
 
-function queue_count(): 0..QUEUE_DEPTH;
+procedure clear_pending(var item: pending_t);
+begin
+  undefine item;
+  item.valid := false;
+end;
+
+procedure clear_update_b(var item: update_b_t);
+begin
+  undefine item;
+  item.valid := false;
+end;
+
+function same_entry(a: entry_t; b: entry_t): boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  endif;
+  if !a.valid then
+    return true;
+  endif;
+  return a.tag = b.tag & a.id = b.id;
+end;
+
+function same_set(a: set_t; b: set_t): boolean;
+begin
+  for way: way_t do
+    if !same_entry(a[way], b[way]) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function queue_count(port: port_t): 0..QUEUE_DEPTH;
 var
   count: 0..QUEUE_DEPTH;
 begin
   count := 0;
-  for slot: 0..QUEUE_DEPTH - 1 do
-    if queue[slot].valid then
+  for slot: slot_t do
+    if queue[port][slot].valid then
       count := count + 1;
     endif;
   endfor;
   return count;
 end;
 
--- way choice of one update on a view of the set: hit, lowest free way, victim
-function choose(ways: set_t; tree: way_t; tag: tag_t): result_t;
+function write_count(): 0..WRITE_DEPTH;
 var
-  result: result_t;
-  found: boolean;
+  count: 0..WRITE_DEPTH;
 begin
-  found := false;
+  count := 0;
+  for slot: 0..WRITE_DEPTH - 1 do
+    if write_buffer[slot].valid then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function evict_count(): 0..EVICT_DEPTH;
+var
+  count: 0..EVICT_DEPTH;
+begin
+  count := 0;
+  for slot: 0..EVICT_DEPTH - 1 do
+    if evict_queue[slot].valid then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function hit_count(ways: set_t; tag: tag_t): 0..2;
+var
+  count: 0..2;
+begin
+  count := 0;
   for way: way_t do
-    if !found & ways[way].valid then
+    if ways[way].valid then
       if ways[way].tag = tag then
-        found := true;
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+function updates_in_bank(): boolean;
+begin
+  return port_in[HOST].valid | port_in[GC].valid | queue_count(HOST) > 0 | queue_count(GC) > 0
+         | update_b.valid | update_c.valid | write_count() > 0;
+end;
+
+function lookup_in_flight(): boolean;
+begin
+  return (lookup_a.valid & lookup_a.checked) | lookup_b.valid | lookup_c.valid | lookup_d.valid;
+end;
+
+-- tags are interchangeable, so they are taken into use in order
+function after_use(used: 0..NUM_TAGS; tag: send_t): 0..NUM_TAGS;
+begin
+  if tag = used & used < NUM_TAGS then
+    return used + 1;
+  endif;
+  return used;
+end;
+
+-- tree of the pair: state 0 picks way 0, a fill points it at the other way
+function plru_victim(tree: way_t): way_t;
+begin
+  return tree;
+end;
+
+function plru_touch(way: way_t): way_t;
+begin
+  return (way = 0 ? 1 : 0);
+end;
+
+-- hit way, else lowest free way, else the victim
+function choose(ways: set_t; tree: way_t; tag: tag_t): choice_t;
+var
+  result: choice_t;
+begin
+  result.hit := false;
+  result.free := false;
+  for way: way_t do
+    if !result.hit & ways[way].valid then
+      if ways[way].tag = tag then
+        result.hit := true;
         result.way := way;
       endif;
     endif;
   endfor;
-  for way: way_t do
-    if !found & !ways[way].valid then
-      found := true;
-      result.way := way;
-    endif;
-  endfor;
-  if !found then
-    result.way := tree;
+  if !result.hit then
+    for way: way_t do
+      if !result.free & !ways[way].valid then
+        result.free := true;
+        result.way := way;
+      endif;
+    endfor;
   endif;
-  result.evicted := ways[result.way];
-  if result.evicted.valid then
-    if result.evicted.tag = tag then
-      clear_entry(result.evicted);
-    endif;
+  if !result.hit & !result.free then
+    result.way := plru_victim(tree);
+    result.victim := ways[result.way];
   else
-    clear_entry(result.evicted);
+    clear_entry(result.victim);
   endif;
-  result.plru := 1 - result.way;
+  result.tree := plru_touch(result.way);
   return result;
 end;
 
--- newest mapping of a tag in a view of the set
 function set_match(ways: set_t; tag: tag_t): id_t;
 begin
   for way: way_t do
@@ -171,216 +321,459 @@ begin
   return 0;
 end;
 
--- lookup compare: queue, read, data and write stages (arrived up to the
--- lookup), the entry written in the cycle after the lookup's read, its data
-function lookup_match(item: lookup_t): id_t;
-var
-  view: set_t;
-begin
-  for slot: 0..QUEUE_DEPTH - 1 do
-    if queue[QUEUE_DEPTH - 1 - slot].valid then
-      if queue[QUEUE_DEPTH - 1 - slot].tag = item.tag & queue[QUEUE_DEPTH - 1 - slot].id <= item.cutoff then
-        return queue[QUEUE_DEPTH - 1 - slot].id;
-      endif;
-    endif;
-  endfor;
-  if read_stage.valid then
-    if read_stage.tag = item.tag & read_stage.id <= item.cutoff then
-      return read_stage.id;
-    endif;
-  endif;
-  if data_stage.valid then
-    if data_stage.tag = item.tag & data_stage.id <= item.cutoff then
-      return data_stage.id;
-    endif;
-  endif;
-  if write_stage.valid then
-    if write_stage.entry.tag = item.tag & write_stage.entry.id <= item.cutoff then
-      return write_stage.entry.id;
-    endif;
-  endif;
-  view := item.ways;
-  if last_write.valid then
-    view[last_write.way] := last_write.entry;
-  endif;
-  return set_match(view, item.tag);
-end;
-
-ruleset update_choice: choice_t; lookup_choice: choice_t do
+ruleset host_send: send_t; gc_send: send_t; lookup: lookup_t; evict_ready: boolean do
 rule "cycle"
-  true
+  (host_send = NUM_TAGS | (st_ready & top_credits[HOST] > 0 & arrived < NUM_UPDATES & host_send <= tags_used))
+  & (gc_send = NUM_TAGS | (st_ready & top_credits[GC] > 0 & arrived + (host_send < NUM_TAGS ? 1 : 0) < NUM_UPDATES
+                           & gc_send <= after_use(tags_used, host_send)))
+  & (lookup >= NUM_TAGS | (!lookup_in_flight() & lookup <= after_use(after_use(tags_used, host_send), gc_send)))
+  & (!evict_ready | evict_queue[0].valid)
 ==>
 var
+  pick_host: boolean;
+  waiting: boolean;
+  head: queued_t;
+  evict_room: boolean;
+  init_slot: boolean;
   lookup_slot: boolean;
-  write_now: boolean;
-  issue: boolean;
-  advance: boolean;
-  reply: id_t;
+  write_slot: boolean;
+  read_slot: boolean;
+  read_word: set_t;
   view: set_t;
-  result: result_t;
-  expected: result_t;
-  new_write: write_stage_t;
-  written: written_t;
-  head: update_t;
+  result: choice_t;
+  expected: choice_t;
+  write_push: boolean;
+  pushed: pending_t;
+  evict_push: boolean;
+  evict_send: boolean;
+  lookup_value: id_t;
+  reply: id_t;
+  newest_slot: array[port_t] of slot_t;
+  match_found: array[port_t] of boolean;
+  forward_value: id_t;
+  queue_hit: boolean;
+  plru_read: way_t;
+  pop: array[port_t] of boolean;
+  credit_in: array[port_t] of boolean;
+  next_b: lookup_b_t;
+  next_c: lookup_c_t;
+  next_d: lookup_d_t;
+  slot_free: boolean;
+  send: array[port_t] of send_t;
+  progress: boolean;
 begin
-  -- slot owner: lookup read, else write, else update read
-  lookup_slot := lookup_read.valid;
-  write_now := !lookup_slot & write_stage.valid;
-  issue := !lookup_slot & !write_stage.valid & queue[0].valid
-           & (!data_stage.valid | lookup_choice = NUM_TAGS);
-
-  -- lookup compare
-  if lookup_compare.valid then
-    reply := lookup_match(lookup_compare);
-    assert reply = lookup_compare.expected
-      | (reply = 0 & lookup_compare.expected != 0 & evicted[lookup_compare.expected])
-      "lookup reply is not the newest mapping";
+  -- older head first, host on equal stamps
+  waiting := queue[HOST][0].valid | queue[GC][0].valid;
+  pick_host := queue[HOST][0].valid;
+  if queue[HOST][0].valid & queue[GC][0].valid then
+    pick_host := queue[HOST][0].id < queue[GC][0].id;
   endif;
-
-  -- compare stage with the pending write forwarded
-  advance := !write_stage.valid | write_now;
-  new_write.valid := false;
-  undefine new_write.way;
-  undefine new_write.entry;
-  undefine new_write.plru;
-  if data_stage.valid & advance then
-    view := data_stage.ways;
-    if write_stage.valid then
-      view[write_stage.way] := write_stage.entry;
-    endif;
-    result := choose(view, (write_stage.valid ? write_stage.plru : data_stage.plru), data_stage.tag);
-    expected := choose(reference, reference_plru, data_stage.tag);
-    assert result.way = expected.way "update takes another way than in sequential order";
-    assert result.evicted = expected.evicted "update evicts another entry than in sequential order";
-    assert result.plru = expected.plru "tree differs from sequential order";
-    reference[expected.way].valid := true;
-    reference[expected.way].tag := data_stage.tag;
-    reference[expected.way].id := data_stage.id;
-    reference_plru := expected.plru;
-    if result.evicted.valid then
-      evicted[result.evicted.id] := true;
-    endif;
-    new_write.valid := true;
-    new_write.way := result.way;
-    new_write.entry.valid := true;
-    new_write.entry.tag := data_stage.tag;
-    new_write.entry.id := data_stage.id;
-    new_write.plru := result.plru;
-  endif;
-
-  -- sram and tree write
-  written.valid := false;
-  undefine written.way;
-  undefine written.entry;
-  if write_now then
-    sram[write_stage.way] := write_stage.entry;
-    plru := write_stage.plru;
-    written.valid := true;
-    written.way := write_stage.way;
-    written.entry := write_stage.entry;
-  endif;
-
-  -- data stage: new read data holds this cycle's write, a held stage takes it in
-  if read_stage.valid then
-    assert !data_stage.valid | advance "read data arrives at a stalled data stage";
-    data_stage.valid := true;
-    data_stage.tag := read_stage.tag;
-    data_stage.id := read_stage.id;
-    data_stage.ways := sram;
-    data_stage.plru := plru;
-  elsif data_stage.valid & advance then
-    data_stage.valid := false;
-    undefine data_stage;
-    data_stage.valid := false;
-  endif;
-
-  if new_write.valid then
-    write_stage := new_write;
-  elsif write_now then
-    write_stage.valid := false;
-    undefine write_stage;
-    write_stage.valid := false;
-  endif;
-  last_write := written;
-
-  -- update read
-  if issue then
-    head := queue[0];
-    for slot: 0..QUEUE_DEPTH - 2 do
-      queue[slot] := queue[slot + 1];
-    endfor;
-    clear_update(queue[QUEUE_DEPTH - 1]);
-    read_stage := head;
+  if pick_host then
+    head := queue[HOST][0];
   else
-    clear_update(read_stage);
+    head := queue[GC][0];
   endif;
 
-  -- lookup stages, the read takes the sram as it stands before this edge
-  lookup_compare := lookup_data;
-  lookup_data := lookup_read;
-  if lookup_slot then
-    lookup_data.ways := sram;
+  -- room for the eviction in way select and for the one to be read
+  if update_c.valid then
+    evict_room := !evict_queue[EVICT_DEPTH - 2].valid;
+  else
+    evict_room := !evict_queue[EVICT_DEPTH - 1].valid;
   endif;
 
-  -- update arrival; the top holds back unless the queue has room
-  if update_choice < NUM_TAGS & arrived < NUM_UPDATES & queue_count() < QUEUE_DEPTH then
-    arrived := arrived + 1;
-    newest[update_choice] := arrived;
-    for slot: 0..QUEUE_DEPTH - 1 do
-      if !queue[slot].valid & (slot = 0 | queue[slot - 1].valid) then
-        queue[slot].valid := true;
-        queue[slot].tag := update_choice;
-        queue[slot].id := arrived;
+  -- slot: init write, lookup read, buffered write, update read
+  init_slot := init_busy;
+  lookup_slot := lookup_a.valid & !init_busy;
+  write_slot := !init_busy & !lookup_a.valid & write_buffer[0].valid;
+  read_slot := !init_busy & !lookup_a.valid & !write_buffer[0].valid & !update_b.valid & waiting & evict_room;
+  pop[HOST] := read_slot & pick_host;
+  pop[GC] := read_slot & !pick_host;
+  cover "update read held for the eviction queue"
+    !init_busy & !lookup_a.valid & !write_buffer[0].valid & !update_b.valid & waiting & !evict_room;
+  cover "older gc head taken before the host head" pop[GC] & queue[HOST][0].valid;
+
+  -- a write in the cycle after the read replaces the word read
+  if update_b.valid | (lookup_b.valid & !lookup_b.skip) then
+    read_word := read_data;
+    if write_slot then
+      read_word[write_buffer[0].way] := write_buffer[0].entry;
+    endif;
+    cover "update read patched by the write after it" update_b.valid & write_slot;
+    cover "lookup read patched by the write after it" lookup_b.valid & write_slot;
+  else
+    undefine read_word;
+  endif;
+  plru_read := plru;
+
+  -- buffered writes replace the ways they will write, newer first
+  if update_c.valid | (lookup_c.valid & !lookup_c.skip) then
+    view := c_ways;
+    for slot: 0..WRITE_DEPTH - 1 do
+      if write_buffer[slot].valid then
+        view[write_buffer[slot].way] := write_buffer[slot].entry;
       endif;
     endfor;
+    cover "way select takes a buffered write" update_c.valid & write_buffer[0].valid;
+    assert !update_c.valid | !write_buffer[1].valid "way select finds two writes waiting";
+    cover "lookup takes a buffered write" lookup_c.valid & write_buffer[0].valid;
+    cover "lookup takes the newer of two buffered writes" lookup_c.valid & write_buffer[1].valid;
+  else
+    undefine view;
+  endif;
+
+  -- way select against sequential application
+  write_push := false;
+  evict_push := false;
+  undefine pushed;
+  if update_c.valid then
+    assert hit_count(view, update_c.tag) <= 1 "update sees its tag in two ways";
+    result := choose(view, update_c.tree, update_c.tag);
+    expected := choose(reference, reference_plru, update_c.tag);
+    assert result.way = expected.way "update fills another way than sequential order";
+    assert result.tree = expected.tree "tree differs from sequential order";
+    assert same_entry(result.victim, expected.victim) "update evicts another entry than sequential order";
+    reference[expected.way].valid := true;
+    reference[expected.way].tag := update_c.tag;
+    reference[expected.way].id := update_c.id;
+    reference_plru := expected.tree;
+    write_push := true;
+    pushed.valid := true;
+    pushed.way := result.way;
+    pushed.entry.valid := true;
+    pushed.entry.tag := update_c.tag;
+    pushed.entry.id := update_c.id;
+    evict_push := !result.hit & !result.free;
+    if evict_push then
+      evicted[result.victim.id] := true;
+    endif;
+  endif;
+
+  -- lookup result from the sram view
+  lookup_value := 0;
+  if lookup_c.valid & !lookup_c.skip then
+    assert hit_count(view, lookup_c.tag) <= 1 "lookup sees its tag in two ways";
+    lookup_value := set_match(view, lookup_c.tag);
+  endif;
+
+  -- reply: newest pending update, else the sram view
+  if lookup_d.valid then
+    if lookup_d.skip then
+      reply := 0;
+    elsif lookup_d.forward_hit then
+      reply := lookup_d.forward_value;
+    else
+      reply := lookup_d.hit_value;
+    endif;
+    assert reply = lookup_d.expected
+      | (reply = 0 & lookup_d.expected != 0 & evicted[lookup_d.expected])
+      "lookup reply is not the newest mapping presented up to the lookup";
+    cover "lookup misses an evicted mapping" reply = 0 & lookup_d.expected != 0;
+    cover "lookup hits a mapping already evicted" reply != 0 & evicted[reply];
+    cover "lookup answered from the pending updates" lookup_d.forward_hit;
+    cover "lookup during the sweep" lookup_d.skip;
+  endif;
+
+  -- queue compare: newest match of each queue, gc newer on equal stamps
+  undefine next_c;
+  next_c.valid := false;
+  if lookup_b.valid then
+    for port: port_t do
+      match_found[port] := false;
+      newest_slot[port] := 0;
+      for slot: slot_t do
+        if (port = HOST & lookup_b.host_match[slot]) | (port = GC & lookup_b.gc_match[slot]) then
+          match_found[port] := true;
+          newest_slot[port] := slot;
+        endif;
+      endfor;
+    endfor;
+    queue_hit := match_found[HOST] | match_found[GC];
+    forward_value := 0;
+    if match_found[GC] & (!match_found[HOST]
+         | queue[HOST][newest_slot[HOST]].id < queue[GC][newest_slot[GC]].id) then
+      forward_value := queue[GC][newest_slot[GC]].id;
+    elsif match_found[HOST] then
+      forward_value := queue[HOST][newest_slot[HOST]].id;
+    endif;
+    next_c.valid := true;
+    next_c.skip := lookup_b.skip;
+    next_c.tag := lookup_b.tag;
+    next_c.expected := lookup_b.expected;
+    next_c.forward_hit := lookup_b.port_hit | queue_hit;
+    cover "lookup matches an input register" lookup_b.port_hit;
+    cover "lookup matches both queues" match_found[HOST] & match_found[GC] & !lookup_b.port_hit;
+    if lookup_b.port_hit then
+      next_c.forward_value := lookup_b.port_value;
+    else
+      next_c.forward_value := forward_value;
+    endif;
+  endif;
+
+  -- input register and queue compare in the read slot
+  undefine next_b;
+  next_b.valid := false;
+  if lookup_a.valid & lookup_a.checked then
+    next_b.valid := true;
+    next_b.skip := init_busy;
+    next_b.tag := lookup_a.tag;
+    next_b.expected := lookup_a.expected;
+    next_b.port_hit := false;
+    next_b.port_value := 0;
+    for port: port_t do
+      if port_in[port].valid then
+        if port_in[port].tag = lookup_a.tag then
+          next_b.port_hit := true;
+          next_b.port_value := port_in[port].id;
+        endif;
+      endif;
+      for slot: slot_t do
+        if queue[port][slot].valid then
+          if port = HOST then
+            next_b.host_match[slot] := queue[port][slot].tag = lookup_a.tag;
+          else
+            next_b.gc_match[slot] := queue[port][slot].tag = lookup_a.tag;
+          endif;
+        else
+          if port = HOST then
+            next_b.host_match[slot] := false;
+          else
+            next_b.gc_match[slot] := false;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endif;
+
+  undefine next_d;
+  next_d.valid := false;
+  if lookup_c.valid then
+    next_d.valid := true;
+    next_d.skip := lookup_c.skip;
+    next_d.expected := lookup_c.expected;
+    next_d.hit_value := lookup_value;
+    next_d.forward_hit := lookup_c.forward_hit;
+    next_d.forward_value := lookup_c.forward_value;
+  endif;
+
+  -- eviction output
+  evict_send := evict_queue[0].valid & evict_ready;
+
+  -- deadlock: without a lookup, work in the bank moves every cycle unless
+  -- the top takes no eviction; each move brings the bank nearer the end, so
+  -- it drains
+  progress := port_in[HOST].valid | port_in[GC].valid | read_slot | update_b.valid | update_c.valid
+              | write_slot | evict_send;
+  if (updates_in_bank() | evict_count() > 0) & !init_busy & !lookup_a.valid & !progress then
+    assert evict_queue[0].valid & !evict_ready "bank is stuck";
+  endif;
+
+  -- sram: the read returns the set as it was before this edge
+  if lookup_slot | read_slot then
+    read_data := sram;
+  else
+    undefine read_data;
+  endif;
+  if init_slot & init_count = INIT_CYCLES - 1 then
+    for way: way_t do
+      clear_entry(sram[way]);
+    endfor;
+  endif;
+  if write_slot then
+    sram[write_buffer[0].way] := write_buffer[0].entry;
+  endif;
+  if update_c.valid then
+    plru := result.tree;
+  endif;
+
+  -- write buffer
+  if write_slot then
+    for slot: 0..WRITE_DEPTH - 2 do
+      write_buffer[slot] := write_buffer[slot + 1];
+    endfor;
+    clear_pending(write_buffer[WRITE_DEPTH - 1]);
+  endif;
+  if write_push then
+    slot_free := false;
+    for slot: 0..WRITE_DEPTH - 1 do
+      if !slot_free & !write_buffer[slot].valid then
+        write_buffer[slot] := pushed;
+        slot_free := true;
+      endif;
+    endfor;
+    assert slot_free "write buffer overflow";
+  endif;
+
+  -- eviction queue
+  if evict_send then
+    for slot: 0..EVICT_DEPTH - 2 do
+      evict_queue[slot] := evict_queue[slot + 1];
+    endfor;
+    clear_entry(evict_queue[EVICT_DEPTH - 1]);
+  endif;
+  if evict_push then
+    slot_free := false;
+    for slot: 0..EVICT_DEPTH - 1 do
+      if !slot_free & !evict_queue[slot].valid then
+        evict_queue[slot] := result.victim;
+        slot_free := true;
+      endif;
+    endfor;
+    assert slot_free "eviction queue overflow";
+  endif;
+  cover "eviction queue full" evict_queue[EVICT_DEPTH - 1].valid;
+
+  -- pipeline registers
+  if update_b.valid | lookup_b.valid then
+    c_ways := read_word;
+  else
+    undefine c_ways;
+  endif;
+  lookup_d := next_d;
+  lookup_c := next_c;
+  lookup_b := next_b;
+  if update_b.valid then
+    update_c.valid := true;
+    update_c.tag := update_b.tag;
+    update_c.id := update_b.id;
+    update_c.tree := plru_read;
+  else
+    undefine update_c;
+    update_c.valid := false;
+  endif;
+  if read_slot then
+    update_b.valid := true;
+    update_b.tag := head.tag;
+    update_b.id := head.id;
+  else
+    clear_update_b(update_b);
+  endif;
+
+  -- queues: pop the picked head, push the input registers
+  for port: port_t do
+    if pop[port] then
+      for slot: 0..QUEUE_DEPTH - 2 do
+        queue[port][slot] := queue[port][slot + 1];
+      endfor;
+      clear_queued(queue[port][QUEUE_DEPTH - 1]);
+    endif;
+    if port_in[port].valid then
+      slot_free := false;
+      for slot: slot_t do
+        if !slot_free & !queue[port][slot].valid then
+          queue[port][slot].valid := true;
+          queue[port][slot].tag := port_in[port].tag;
+          queue[port][slot].id := port_in[port].id;
+          slot_free := true;
+        endif;
+      endfor;
+      assert slot_free "update reaches a full queue";
+    endif;
+    cover "queue full" queue[port][QUEUE_DEPTH - 1].valid;
+  endfor;
+
+  -- credits to the top
+  for port: port_t do
+    credit_in[port] := credit_out[port];
+    credit_out[port] := pop[port];
+  endfor;
+
+  -- updates at the pins, host first in a cycle
+  send[HOST] := host_send;
+  send[GC] := gc_send;
+  for port: port_t do
+    if credit_in[port] then
+      top_credits[port] := top_credits[port] + 1;
+    endif;
+    if send[port] < NUM_TAGS then
+      tags_used := after_use(tags_used, send[port]);
+      top_credits[port] := top_credits[port] - 1;
+      arrived := arrived + 1;
+      newest[send[port]] := arrived;
+      port_in[port].valid := true;
+      port_in[port].tag := send[port];
+      port_in[port].id := arrived;
+    else
+      clear_update_b(port_in[port]);
+    endif;
+  endfor;
+
+  -- init sweep, one set a cycle
+  st_ready := !init_busy;
+  if init_busy then
+    if init_count = INIT_CYCLES - 1 then
+      init_busy := false;
+    else
+      init_count := init_count + 1;
+    endif;
   endif;
 
   -- lookup at the pins
-  if lookup_choice < NUM_TAGS then
-    lookup_read.valid := true;
-    lookup_read.tag := lookup_choice;
-    lookup_read.cutoff := arrived;
-    lookup_read.expected := newest[lookup_choice];
-    undefine lookup_read.ways;
-  else
-    clear_lookup(lookup_read);
+  undefine lookup_a;
+  lookup_a.valid := lookup != LOOKUP_NONE;
+  lookup_a.checked := lookup < NUM_TAGS;
+  if lookup < NUM_TAGS then
+    tags_used := after_use(tags_used, lookup);
+    lookup_a.tag := lookup;
+    lookup_a.expected := newest[lookup];
   endif;
 end;
 end;
 
 startstate
 begin
-  for way: way_t do
-    clear_entry(sram[way]);
-    clear_entry(reference[way]);
-  endfor;
+  init_busy := true;
+  init_count := 0;
+  st_ready := false;
+  undefine sram;
+  undefine read_data;
   plru := 0;
-  reference_plru := 0;
-  for slot: 0..QUEUE_DEPTH - 1 do
-    clear_update(queue[slot]);
+  for port: port_t do
+    clear_update_b(port_in[port]);
+    for slot: slot_t do
+      clear_queued(queue[port][slot]);
+    endfor;
+    credit_out[port] := false;
+    top_credits[port] := QUEUE_DEPTH;
   endfor;
-  clear_update(read_stage);
-  undefine data_stage;
-  data_stage.valid := false;
-  undefine write_stage;
-  write_stage.valid := false;
-  undefine last_write;
-  last_write.valid := false;
-  clear_lookup(lookup_read);
-  clear_lookup(lookup_data);
-  clear_lookup(lookup_compare);
+  undefine lookup_a;
+  lookup_a.valid := false;
+  undefine lookup_b;
+  lookup_b.valid := false;
+  undefine lookup_c;
+  lookup_c.valid := false;
+  undefine lookup_d;
+  lookup_d.valid := false;
+  clear_update_b(update_b);
+  undefine update_c;
+  update_c.valid := false;
+  undefine c_ways;
+  for slot: 0..WRITE_DEPTH - 1 do
+    clear_pending(write_buffer[slot]);
+  endfor;
+  for slot: 0..EVICT_DEPTH - 1 do
+    clear_entry(evict_queue[slot]);
+  endfor;
+  -- a record of another set waits, so that a few updates meet a full queue
+  evict_queue[0].valid := true;
+  evict_queue[0].id := 0;
   arrived := 0;
+  tags_used := 0;
   for tag: tag_t do
     newest[tag] := 0;
   endfor;
   for id: 1..NUM_UPDATES do
     evicted[id] := false;
   endfor;
+  for way: way_t do
+    clear_entry(reference[way]);
+  endfor;
+  reference_plru := 0;
 end;
 
-invariant "an idle pipeline leaves the set as sequential application does"
-  (queue_count() = 0 & !read_stage.valid & !data_stage.valid & !write_stage.valid)
-  -> (sram = reference & plru = reference_plru);
+invariant "an idle bank holds the set as sequential application leaves it"
+  (!init_busy & !updates_in_bank()) -> (same_set(sram, reference) & plru = reference_plru);
 
-liveness "every update is applied"
-  arrived = NUM_UPDATES & queue_count() = 0 & !read_stage.valid & !data_stage.valid & !write_stage.valid;
+invariant "queue credits are conserved"
+  forall port: port_t do
+    top_credits[port] + queue_count(port) + (port_in[port].valid ? 1 : 0) + (credit_out[port] ? 1 : 0) = QUEUE_DEPTH
+  endforall;

@@ -4,10 +4,14 @@
 --
 -- Left out: the second and later banks, the hash (pages are given by index),
 -- ECC, reset and initialisation.  The set has one way, so a write of the other
--- page evicts.  The bank applies a picked update in its pick cycle (its
--- pipeline is checked cycle by cycle in bank_pipeline.m), and its lookup
--- compare is taken in the cycle the lookup reaches the bank pins.  Every
--- register station is one cycle; only equal update and lookup paths matter.
+-- page evicts.  The bank applies a picked update in its pick cycle, and its
+-- arbiter may pick in every cycle: the slot rules that hold a read back
+-- (lookup read and buffered write first, one read in the read data stage) and
+-- the pipeline behind the pick are checked cycle by cycle in bank_pipeline.m.
+-- The lookup compare is taken in the cycle the lookup reaches the bank pins,
+-- against the updates at the pins, both queues and the set, with no stamp
+-- filter.  Every register station is one cycle; only equal update and lookup
+-- paths matter.
 
 const
   NUM_UPDATES: 5;
