@@ -154,13 +154,16 @@ The pseudo-LRU state is a 3-bit tree per set, 768 flops in all. It is changed
 by updates only, so lookups leave the replacement order alone. Its encoding is
 part of the interface because it decides which page is journaled.
 
-The lookup path uses the same read data, decoders and tag comparators. In the
-compare cycle it also compares the lookup with the entries in both queues, in
-the update pipeline, and with the entry written in the cycle right after the
-lookup's own SRAM read. That write would otherwise be missed, because the
-lookup read the set one cycle before it. Only updates that reached the bank
-pins no later than the lookup take part (by arrival stamp), and the newest
-match wins over older ones and over the SRAM data.
+The lookup path uses the same read data, decoders and tag comparators. In
+the cycle of its SRAM read, the lookup is also compared with both update input
+registers and every queue entry, and the match vectors are registered. At that
+moment the bank holds exactly the updates that reached its pins no later than
+the lookup, so no stamp filter is needed. Updates that have left the queues
+are seen through the SRAM data, corrected by the same two bypasses that the
+update path uses: the entry written in the cycle right after the lookup's read
+replaces its way before the syndrome, and an entry still in the write buffer
+replaces its way at way select. The newest pending match wins over the SRAM
+result in the final stage.
 
 The eviction queue sends records to the top against credits, of which the
 bank holds ``MJE_EVICT_CREDITS`` after reset. One poison flop per set (256 in
@@ -212,9 +215,11 @@ The top contains the following units, from the south edge to the north edge.
   front of its file, and each file does one read-modify-write a cycle with
   forwarding between operations on one word. A pending bit per segment is set
   when an increment leaves the count at or above the threshold. A round-robin
-  search over the pending bits drives the writeback request. On acceptance the
-  pending bit clears and a clear operation is queued behind the increments of
-  the same cycle, so no increment in flight can undo it. The increments queued
+  search over the pending bits drives the writeback request. ``wb_ready`` is
+  registered before the search sees it, so in the cycle after an acceptance
+  the pending bit clears and a clear operation is queued ahead of that cycle's
+  increments. The clear therefore follows exactly the increments taken up to
+  the acceptance cycle, and no increment in flight can undo it. The increments queued
   ahead of the clear do not set the pending bit again, so a request is not
   repeated for counts that the clear removes. A sweep zeroes both
   files after reset.

@@ -18,7 +18,7 @@ module mje_dirty (
   logic [15:0] threshold_below;
   logic        threshold_zero;
   logic [1:0]  take;
-  logic        accept;
+  logic        taken;
   logic [1:0]  room_next;
   logic [1:0]  set_valid;
   logic [8:0]  set_index [2];
@@ -40,19 +40,20 @@ module mje_dirty (
     threshold_zero <= threshold == 16'd0;
   end
 
-  // clear goes behind the records of the same cycle
+  // The clear is queued in the cycle after acceptance, ahead of the records
+  // of that cycle, so it still follows exactly the records taken up to the
+  // acceptance cycle.
   assign take = rec_valid & {2{rec_ready}};
-  assign accept = wb_valid & wb_ready;
-  assign push_entry[0] = {1'b0, rec_segment[0][9:3], rec_segment[0][1:0]};
-  assign push_entry[1] = {1'b0, rec_segment[1][9:3], rec_segment[1][1:0]};
-  assign push_entry[2] = {1'b1, wb_segment[9:3], wb_segment[1:0]};
+  assign push_entry[0] = {1'b1, wb_segment[9:3], wb_segment[1:0]};
+  assign push_entry[1] = {1'b0, rec_segment[0][9:3], rec_segment[0][1:0]};
+  assign push_entry[2] = {1'b0, rec_segment[1][9:3], rec_segment[1][1:0]};
 
   for (genvar k = 0; k < 2; k++) begin : g_file
     logic [2:0] push_valid;
 
-    assign push_valid[0] = take[0] && rec_segment[0][2] == 1'(k);
-    assign push_valid[1] = take[1] && rec_segment[1][2] == 1'(k);
-    assign push_valid[2] = accept && wb_segment[2] == 1'(k);
+    assign push_valid[0] = taken && wb_segment[2] == 1'(k);
+    assign push_valid[1] = take[0] && rec_segment[0][2] == 1'(k);
+    assign push_valid[2] = take[1] && rec_segment[1][2] == 1'(k);
 
     mje_dirty_file u_file (
       .clk             (clk),
@@ -85,7 +86,8 @@ module mje_dirty (
     .set_index  (set_index),
     .wb_valid   (wb_valid),
     .wb_ready   (wb_ready),
-    .wb_segment (wb_segment)
+    .wb_segment (wb_segment),
+    .taken      (taken)
   );
 
 endmodule

@@ -126,9 +126,15 @@ module mje_dirty_file (
     end
   end
 
+  // A constant base per lane: a part-select written at a variable base comes
+  // out of Yosys as a shift with a negative offset, which Verilator reads wrongly.
   always_comb begin
     modify_result = modify_input;
-    modify_result[16 * modify_lane +: 16] = count_new;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (modify_lane == 2'(lane)) begin
+        modify_result[16 * lane +: 16] = count_new;
+      end
+    end
   end
 
   assign write_enable = modify_valid | sweep_write;

@@ -8,7 +8,10 @@ module mje_dirty_search (
 
   output logic       wb_valid,
   input  logic       wb_ready,
-  output logic [9:0] wb_segment
+  output logic [9:0] wb_segment,
+
+  // request taken in the previous cycle, wb_segment still shows it
+  output logic       taken
 );
 
   function automatic logic [4:0] lowest(input logic [31:0] bits);
@@ -26,7 +29,8 @@ module mje_dirty_search (
   logic [1023:0] pending_next;
   logic [31:0]   summary;
   logic [9:0]    pointer;
-  logic          accept;
+  logic          offer_valid;
+  logic          found;
   logic [7:0]    set_high [2];
   logic [7:0]    set_middle [2];
   logic [7:0]    set_low [2];
@@ -47,8 +51,6 @@ module mje_dirty_search (
   logic [4:0]    candidate_bit;
   logic [31:0]   candidate_bits;
 
-  assign accept = wb_valid & wb_ready;
-
   // predecoded set and clear lines
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -56,7 +58,7 @@ module mje_dirty_search (
       set_middle[k] = 8'(1) << set_index[k][5:3];
       set_low[k] = 8'(1) << set_index[k][2:0];
     end
-    clear_high = accept ? 16'(1) << wb_segment[9:6] : 16'd0;
+    clear_high = taken ? 16'(1) << wb_segment[9:6] : 16'd0;
     clear_middle = 8'(1) << wb_segment[5:3];
     clear_low = 8'(1) << wb_segment[2:0];
   end
@@ -98,7 +100,7 @@ module mje_dirty_search (
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= summary != 32'd0 && !accept;
+      candidate_valid <= summary != 32'd0 && !taken;
     end
   end
 
@@ -116,18 +118,22 @@ module mje_dirty_search (
     end
   end
 
+  assign found = candidate_valid && candidate_bits != 32'd0;
+
+  // the offer holds the segment until the cycle after acceptance, so the
+  // pending bits and the pointer follow a registered wb_ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_valid <= 1'b0;
+      offer_valid <= 1'b0;
       pointer <= '1;
       skip_pointer_group <= 1'b1;
     end else begin
-      if (wb_valid) begin
-        wb_valid <= !wb_ready;
+      if (offer_valid) begin
+        offer_valid <= !taken;
       end else begin
-        wb_valid <= candidate_valid && candidate_bits != 32'd0;
+        offer_valid <= found;
       end
-      if (accept) begin
+      if (taken) begin
         pointer <= wb_segment;
         skip_pointer_group <= 1'b0;
       end else if (candidate_valid && candidate_upper && candidate_bits == 32'd0) begin
@@ -137,8 +143,23 @@ module mje_dirty_search (
   end
 
   always_ff @(posedge clk) begin
-    if (!wb_valid) begin
+    if (!offer_valid) begin
       wb_segment <= {candidate_group, lowest(candidate_bits)};
+    end
+  end
+
+  // port handshake, wb_ready reaches only these two registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      if (wb_valid) begin
+        wb_valid <= !wb_ready;
+      end else begin
+        wb_valid <= !offer_valid && found;
+      end
+      taken <= wb_valid && wb_ready;
     end
   end
 

@@ -16,25 +16,24 @@ module mje_journal_stream (
   output logic         jr_tlast
 );
 
-  // the output register and two skid entries cover the read latency,
-  // so a read is issued without looking at jr_tready
+  // The output register and a two-entry skid ring cover the read latency,
+  // so a read is issued without looking at jr_tready. Every beat read is
+  // written into the ring, and jr_tready reaches only the output clock
+  // gate, jr_tvalid and the ring's read side.
   logic         in_flight;
   logic         in_flight_last;
-  logic [1:0]   held;
-  logic [2:0]   skid_valid;
-  logic         skid_first_last;
-  logic [127:0] skid_first_data;
-  logic         skid_second_last;
-  logic [127:0] skid_second_data;
-  logic         pop;
-  logic         skid0_load;
-  logic         skid1_load;
-  logic         skid0_clock;
-  logic         skid1_clock;
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   stored;
+  logic [1:0]   skid_last;
+  logic [127:0] skid_data [2];
   logic [2:0]   occupancy;
+  logic         available;
+  logic         advance;
+  logic         output_clock;
+  logic [1:0]   skid_clock;
 
-  assign skid_valid = {held[1], held[0], jr_tvalid};
-  assign occupancy = 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(skid_valid[2]) + 3'(in_flight);
+  assign occupancy = 3'(jr_tvalid) + 3'(stored) + 3'(in_flight);
 
   // read issue
   assign read_enable = buffer_full[read_buffer] && occupancy < 3'd3;
@@ -64,98 +63,86 @@ module mje_journal_stream (
     end
   end
 
-  // output queue
-  assign pop = jr_tvalid & jr_tready;
+  // skid ring write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= 1'b0;
+    end else if (in_flight) begin
+      write_slot <= !write_slot;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic         entry_last;
+    logic [127:0] entry_data;
+
+    mje_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  ((in_flight && write_slot == 1'(e)) | ~rst_n),
+      .test_en (test_en),
+      .gclk    (skid_clock[e])
+    );
+
+    // the gate is open during reset, so the last flag takes its reset
+    always_ff @(posedge skid_clock[e]) begin
+      if (!rst_n) begin
+        entry_last <= 1'b0;
+      end else begin
+        entry_last <= in_flight_last;
+      end
+    end
+
+    always_ff @(posedge skid_clock[e]) begin
+      entry_data <= read_data;
+    end
+
+    assign skid_last[e] = entry_last;
+    assign skid_data[e] = entry_data;
+  end
+
+  // output register, a beat read this cycle bypasses the empty ring
+  assign available = stored != 2'd0 || in_flight;
+  assign advance = (!jr_tvalid || jr_tready) && available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       jr_tvalid <= 1'b0;
-      held <= 2'b00;
+      read_slot <= 1'b0;
+      stored <= 2'd0;
     end else begin
-      if (pop) begin
-        jr_tvalid <= held[0] | in_flight;
-        held[0] <= held[1] | (in_flight & held[0]);
-        held[1] <= in_flight & held[1];
-      end else begin
-        jr_tvalid <= jr_tvalid | in_flight;
-        held[0] <= held[0] | (in_flight & jr_tvalid);
-        held[1] <= held[1] | (in_flight & held[0]);
+      if (!jr_tvalid || jr_tready) begin
+        jr_tvalid <= available;
       end
+      if (advance) begin
+        read_slot <= !read_slot;
+      end
+      stored <= stored + 2'(in_flight) - 2'(advance);
     end
   end
 
-  always_ff @(posedge clk) begin
+  mje_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (advance | ~rst_n),
+    .test_en (test_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (!rst_n) begin
       jr_tlast <= 1'b0;
-    end else if (pop) begin
-      if (held[0]) begin
-        jr_tlast <= skid_first_last;
-      end else begin
-        jr_tlast <= in_flight_last;
-      end
-    end else if (!jr_tvalid) begin
+    end else if (stored != 2'd0) begin
+      jr_tlast <= skid_last[read_slot];
+    end else begin
       jr_tlast <= in_flight_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (held[0]) begin
-        jr_tdata <= skid_first_data;
-      end else begin
-        jr_tdata <= read_data;
-      end
-    end else if (!jr_tvalid) begin
+  always_ff @(posedge output_clock) begin
+    if (stored != 2'd0) begin
+      jr_tdata <= skid_data[read_slot];
+    end else begin
       jr_tdata <= read_data;
     end
-  end
-
-  assign skid0_load = pop ? (held[1] | (in_flight & held[0])) : (in_flight & jr_tvalid & !held[0]);
-  assign skid1_load = pop ? (in_flight & held[1]) : (in_flight & held[0] & !held[1]);
-
-  mje_clock_gate u_skid0_gate (
-    .clk     (clk),
-    .enable  (skid0_load | ~rst_n),
-    .test_en (test_en),
-    .gclk    (skid0_clock)
-  );
-
-  mje_clock_gate u_skid1_gate (
-    .clk     (clk),
-    .enable  (skid1_load | ~rst_n),
-    .test_en (test_en),
-    .gclk    (skid1_clock)
-  );
-
-  // both gates are open during reset, so the last flags take their reset
-  always_ff @(posedge skid0_clock) begin
-    if (!rst_n) begin
-      skid_first_last <= 1'b0;
-    end else if (pop && held[1]) begin
-      skid_first_last <= skid_second_last;
-    end else begin
-      skid_first_last <= in_flight_last;
-    end
-  end
-
-  always_ff @(posedge skid0_clock) begin
-    if (pop && held[1]) begin
-      skid_first_data <= skid_second_data;
-    end else begin
-      skid_first_data <= read_data;
-    end
-  end
-
-  always_ff @(posedge skid1_clock) begin
-    if (!rst_n) begin
-      skid_second_last <= 1'b0;
-    end else begin
-      skid_second_last <= in_flight_last;
-    end
-  end
-
-  always_ff @(posedge skid1_clock) begin
-    skid_second_data <= read_data;
   end
 
 endmodule
