@@ -149,3 +149,169 @@ test:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# own checks: four-state simulation, scan flush, flat timing
+include scripts/checks.mk
+
+# bank partition: clock tree, routing, ECO, GDS and hand-off views
+BANK := $(BUILD_DIR)/mje_bank
+BANK_THREADS ?= 6
+BANK_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+BANK_SDC := $(call sdc_file,mje_bank)
+BANK_RUN = LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(BANK_SDC) THREADS=$(BANK_THREADS) \
+	$(OPENROAD) -exit -no_init -threads $(BANK_THREADS)
+BANK_FLOW_LIB := $(FLOW_LIB) flow/lib/timing.tcl flow/mje_bank/setup.tcl $(BANK_SDC)
+BANK_STAGES := cts grt route fill eco final
+BANK_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: $(addprefix mje_bank-,$(BANK_STAGES) route-image)
+
+$(BANK)/cts.sum: $(BANK)/place.odb $(BANK_FLOW_LIB) flow/lib/cts.tcl flow/mje_bank/clock.tcl FORCE
+	$(hash_inputs)
+
+$(BANK)/cts.odb: $(BANK)/cts.sum
+	$(BANK_RUN) -log $(BANK)/logs/cts.log flow/lib/cts.tcl
+
+$(BANK)/grt.sum: $(BANK)/cts.odb $(BANK_FLOW_LIB) flow/lib/global_route.tcl FORCE
+	$(hash_inputs)
+
+$(BANK)/grt.odb: $(BANK)/grt.sum
+	$(BANK_RUN) -log $(BANK)/logs/grt.log flow/lib/global_route.tcl
+
+$(BANK)/route.sum: $(BANK)/grt.odb $(BANK_FLOW_LIB) flow/lib/route.tcl FORCE
+	$(hash_inputs)
+
+$(BANK)/route.odb: $(BANK)/route.sum
+	$(BANK_RUN) -log $(BANK)/logs/route.log flow/lib/route.tcl
+
+$(BANK)/fill.sum: $(BANK)/route.odb $(BANK_FLOW_LIB) flow/lib/fill.tcl FORCE
+	$(hash_inputs)
+
+$(BANK)/fill.odb: $(BANK)/fill.sum
+	$(BANK_RUN) -log $(BANK)/logs/fill.log flow/lib/fill.tcl
+
+# The ECO reads parasitics by sign-off's rules, extracted here from the filled database, or sign-off's own
+# files when BANK_ECO_PARASITICS names its parasitics folder.
+BANK_ECO_PARASITICS ?= $(BANK)/eco_parasitics
+BANK_ECO_SPEF := $(BANK_ECO_PARASITICS)/SS.spef $(BANK_ECO_PARASITICS)/FF.spef
+
+$(BANK)/eco_parasitics/SS.spef $(BANK)/eco_parasitics/FF.spef &: $(BANK)/fill.odb flow/lib/extract.tcl
+	@mkdir -p $(@D)
+	SOURCE_DB=$(BANK)/fill.odb SPEF_FILES="$(BANK)/eco_parasitics/SS.spef $(BANK)/eco_parasitics/FF.spef" \
+		$(BANK_RUN) -log $(BANK)/logs/eco_extract.log flow/lib/extract.tcl
+
+$(BANK)/eco.sum: $(BANK)/fill.odb $(BANK_ECO_SPEF) $(BANK_FLOW_LIB) flow/lib/eco.tcl flow/mje_bank/eco.tcl FORCE
+	$(hash_inputs)
+
+$(BANK)/final.odb: $(BANK)/eco.sum
+	ECO_PARASITICS=$(BANK_ECO_PARASITICS) $(BANK_RUN) -log $(BANK)/logs/eco.log flow/lib/eco.tcl
+
+# final DEF, netlist and stream
+$(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.odb flow/lib/final.tcl
+	$(BANK_RUN) -log $(BANK)/logs/final.log flow/lib/final.tcl
+
+$(BANK)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(BANK_FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BANK) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# The kit ships no layout for its SRAMs, which stay empty cells in the stream.
+$(BANK)/final.gds: $(BANK)/final.def $(BANK)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mje_bank -rd in_def=$(BANK)/final.def \
+		-rd in_files="$(BANK_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BANK)/klayout.lyt \
+		-rd layer_map= -r $(BANK_FLOW_HOME)/util/def2stream.py > $(BANK)/logs/stream.log 2>&1 || (tail $(BANK)/logs/stream.log; exit 1)
+
+mje_bank-cts: $(BANK)/cts.odb
+mje_bank-grt: $(BANK)/grt.odb
+mje_bank-route: $(BANK)/route.odb
+mje_bank-fill: $(BANK)/fill.odb
+mje_bank-eco: $(BANK)/final.odb
+mje_bank-final: $(BANK)/final.gds $(BANK)/final.v
+
+# top level: clock tree and trunk, routing, ECO, GDS and hand-off views
+TOP := $(BUILD_DIR)/sargasso_mje
+TOP_THREADS ?= 5
+TOP_SDC := $(call sdc_file,sargasso_mje)
+TOP_RUN = LEVEL=sargasso_mje BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+	$(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+TOP_FLOW_LIB := $(FLOW_LIB) flow/lib/timing.tcl flow/sargasso_mje/setup.tcl $(TOP_SDC) $(BANK_VIEWS)
+TOP_STAGES := cts grt route fill eco final views
+TOP_CORNERS := slow fast typical
+
+.PHONY: $(addprefix sargasso_mje-,$(TOP_STAGES) route-image)
+
+# The trunk's taps are delayed by the partition's insertion delay, which its slow view gives.
+$(TOP)/cts.sum: $(TOP)/place.odb $(TOP_FLOW_LIB) flow/lib/cts.tcl flow/lib/scan.tcl flow/sargasso_mje/clock.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/cts.odb: $(TOP)/cts.sum
+	$(TOP_RUN) -log $(TOP)/logs/cts.log flow/lib/cts.tcl
+
+$(TOP)/grt.sum: $(TOP)/cts.odb $(TOP_FLOW_LIB) flow/lib/global_route.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/grt.odb: $(TOP)/grt.sum
+	$(TOP_RUN) -log $(TOP)/logs/grt.log flow/lib/global_route.tcl
+
+$(TOP)/route.sum: $(TOP)/grt.odb $(TOP_FLOW_LIB) flow/lib/route.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/route.odb: $(TOP)/route.sum
+	$(TOP_RUN) -log $(TOP)/logs/route.log flow/lib/route.tcl
+
+$(TOP)/fill.sum: $(TOP)/route.odb $(TOP_FLOW_LIB) flow/lib/fill.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/fill.odb: $(TOP)/fill.sum
+	$(TOP_RUN) -log $(TOP)/logs/fill.log flow/lib/fill.tcl
+
+# The ECO reads parasitics extracted from the filled database, or sign-off's own files when
+# TOP_ECO_PARASITICS names its parasitics folder.
+TOP_ECO_PARASITICS ?= $(TOP)/eco_parasitics
+TOP_ECO_SPEF := $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef
+
+$(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef &: $(TOP)/fill.odb flow/lib/extract.tcl
+	@mkdir -p $(@D)
+	SOURCE_DB=$(TOP)/fill.odb SPEF_FILES="$(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef" \
+		$(TOP_RUN) -log $(TOP)/logs/eco_extract.log flow/lib/extract.tcl
+
+$(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/sargasso_mje/eco.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/final.odb: $(TOP)/eco.sum
+	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
+
+# final DEF, netlist, parasitics by corner and stream
+$(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.odb flow/lib/final.tcl
+	$(TOP_RUN) -log $(TOP)/logs/final.log flow/lib/final.tcl
+
+TOP_SPEF := $(foreach corner,$(TOP_CORNERS),$(TOP)/sargasso_mje_$(corner).spef)
+$(TOP_SPEF) &: $(TOP)/final.odb flow/lib/extract.tcl
+	SOURCE_DB=$(TOP)/final.odb SPEF_FILES="$(TOP_SPEF)" $(TOP_RUN) -log $(TOP)/logs/extract.log flow/lib/extract.tcl
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(BANK_FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+		$(foreach macro,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(BANK)/mje_bank.lef
+
+# The partitions' own stream fills their cells. The kit ships no layout for its SRAMs, which stay empty.
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK)/final.gds
+	GDS_ALLOW_EMPTY='fake(ram|regfile).*' klayout -zz -rd design_name=sargasso_mje -rd in_def=$(TOP)/final.def \
+		-rd in_files="$(BANK_GDS) $(BANK)/final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+		-rd layer_map= -r $(BANK_FLOW_HOME)/util/def2stream.py > $(TOP)/logs/stream.log 2>&1 || (tail $(TOP)/logs/stream.log; exit 1)
+
+# the top's own timing views and abstract, one corner a session
+TOP_VIEWS := $(TOP)/sargasso_mje.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/sargasso_mje_$(corner).lib)
+$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP_SPEF) flow/lib/views.tcl
+	for corner in $(TOP_CORNERS); do \
+		CORNERS=$$corner $(TOP_RUN) -log $(TOP)/logs/views_$$corner.log flow/lib/views.tcl || exit 1; done
+
+sargasso_mje-cts: $(TOP)/cts.odb
+sargasso_mje-grt: $(TOP)/grt.odb
+sargasso_mje-route: $(TOP)/route.odb
+sargasso_mje-fill: $(TOP)/fill.odb
+sargasso_mje-eco: $(TOP)/final.odb
+sargasso_mje-final: $(TOP)/final.gds $(TOP)/final.v $(TOP_SPEF)
+sargasso_mje-views: $(TOP_VIEWS)
+
+sargasso_mje-route-image: $(TOP)/final.gds
+	klayout -b -r flow/lib/route_image.py -rd gds=$< -rd out=runs/sargasso_mje_route.png
