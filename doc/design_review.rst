@@ -5,15 +5,15 @@ Sargasso-MJE plan review
 The plan of Sargasso-MJE was reviewed against its requirements before any
 design work. The review worked concrete cases through the plan step by step
 and kept only faults that it could show with a failing case. Findings DR-1 to
-DR-7 come from the first reading and DR-8 to DR-11 from a second reading of
-the fixed plan. Every fix below is part of the specification, and each row
+DR-7 come from the first reading, DR-8 to DR-11 from a second reading of
+the fixed plan, and DR-12 and DR-13 from the first runs. Every fix below is part of the specification, and each row
 names the testbench run (``+test=NAME``) or sign-off run that fails if the
 fault comes back.
 
 A fault is high when it returns wrong data, loses data, hangs a port or lets a
 sign-off run pass a design that breaks a limit. It is medium when it misses a
 target or leaves firmware unable to recover without a reset. No run named here
-has been done yet, so the state column says where its result will be kept.
+has been run on the RTL, and the state column gives the result.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -36,7 +36,7 @@ has been done yet, so the state column says where its result will be kept.
        presented in cycle c reflects exactly the updates accepted in cycles up
        to and including c.
      - ``+test=order``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-2
      - X to P1 enters the host queue of bank 1 behind three other updates,
        and X to P2 enters the empty GC queue one cycle later. An alternating
@@ -49,7 +49,7 @@ has been done yet, so the state column says where its result will be kept.
        the other port's buffer holds an older update of the same page.
        Updates of one page apply in acceptance order.
      - ``+test=order``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-3
      - With the caches full and both ports saturated, about 1.8 records a
        cycle reach the dirty counts. Two records fall in one file half of the
@@ -60,7 +60,7 @@ has been done yet, so the state column says where its result will be kept.
        The merge stalls only when the queue it needs is full, which the model
        puts at about 1.8 records a cycle.
      - ``+test=rate`` (figure ``updates_per_kcycle``)
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-4
      - With ``wb_ready`` held low, more segments cross the threshold than a
        request queue can hold, and a segment that found it full is never
@@ -73,7 +73,7 @@ has been done yet, so the state column says where its result will be kept.
        through the same operation queue and read-modify-write path, behind the
        increments of its cycle. Counts saturate at 65,535.
      - ``+test=writeback``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-5
      - At full load about 15 updates arrive in one ``pclk`` cycle, so a
        counter kept on ``pclk`` behind a handshake misses most of them. A
@@ -87,7 +87,7 @@ has been done yet, so the state column says where its result will be kept.
        reset by either reset. An access while ``clk`` is in reset or sweeping
        completes at once with ``apb_pslverr`` = 1.
      - ``+test=reset_apb``, ``+test=reset_clk``, ``+test=apb``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-6
      - The top leaves reset before the banks and, with eight credits and
        ready high, sends updates to a bank still in reset or in its sweep.
@@ -99,8 +99,8 @@ has been done yet, so the state column says where its result will be kept.
        until all four ``st_ready``, the dirty-count sweep and
        ``CTRL.enable``. The engine leaves reset disabled, so firmware writes
        the sequence start first and no sequence number is reused.
-     - ``+test=reset_clk``, on the RTL and on the netlists
-     - Not run yet. Result in the run records.
+     - ``+test=reset_clk``, on the RTL and, in the gate-level check, on the netlists
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-7
      - X to P2 is cached while the flash map holds X to P1. A double-bit error
        hits the entry, the lookup answers a miss, and the read path returns
@@ -113,7 +113,7 @@ has been done yet, so the state column says where its result will be kept.
        APB-controlled injection reaches all ECC paths. The CRC-32C is
        computed as words enter the page buffer.
      - ``+test=ecc``, ``+test=journal``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-8
      - A lookup reads a set in the cycle before an update of the same page
        writes it. The update has left the queue and pipeline compare, and the
@@ -123,7 +123,7 @@ has been done yet, so the state column says where its result will be kept.
      - The lookup compare also holds the entry written in the cycle after the
        lookup's SRAM read.
      - ``+test=order``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-9
      - When a reset is asserted, its synchroniser output in the other domain
        falls asynchronously. Registers of that domain, whose clock is
@@ -137,7 +137,7 @@ has been done yet, so the state column says where its result will be kept.
        simulation cannot show metastability, so the structure is the fix and
        the crossing check of the sign-off is the evidence.
      - ``+test=reset_apb``, ``+test=reset_clk``, sign-off crossing check
-     - Not run yet. Results in the run records.
+     - The bench runs pass on the RTL of commit b179d38. The sign-off crossing check has not run yet.
    * - DR-10
      - A poisoned set could not be named or cleared through the ports of the
        bank, so ``POISON`` and ``POISON_CLEAR`` had nothing to act on, and a
@@ -148,7 +148,7 @@ has been done yet, so the state column says where its result will be kept.
        takes the injection on ``ij_valid`` and ``ij_mask``. A firmware clear
        clears the poison flop, and the next poisoned set is then reported.
      - ``+test=ecc``
-     - Not run yet. Result in the run records.
+     - Passes on the RTL of commit b179d38 (``signoff run --only bench``).
    * - DR-11
      - The top's IR-drop budget counted the top's own cells and SRAMs only.
        The current of the four partitions, at least 40 mW of SRAM power and
@@ -158,6 +158,25 @@ has been done yet, so the state column says where its result will be kept.
        bank's full power, SRAMs and logic, from the bank's own sign-off run.
      - Top IR run
      - Top IR run not done yet.
+   * - DR-12
+     - After ``rst_n``, ``jr_tlast`` stayed unknown until the first page
+       streamed, because the stream's last flags had no reset. A four-state
+       simulation showed it; two-state simulation cannot.
+     - medium
+     - The stream's last flags and ``jr_tlast`` reset synchronously.
+     - ``make xcheck``
+     - Passes on the RTL of commit 0cbf950.
+   * - DR-13
+     - The interface specification said that updates of both ports to
+       different pages of one set apply in acceptance order. The bank applies
+       them in the order in which they reach it, which depends on each port's
+       credits, so the bench saw other victims than that order gives.
+     - low
+     - The specification now states the bank arrival order for different
+       pages and keeps acceptance order for one page, as the plan has it.
+     - ``+test=sets`` (one-port sets exactly, two-port sets by the lookup and
+       journal rules), ``+test=order``
+     - Passes on the RTL of commit b179d38.
 
 The review also noted a budget risk that is not a fault. Edge 7 of the lookup
 path (correction, compare and way select) is estimated at about 1.0 ns of the
