@@ -112,17 +112,6 @@ $(eval $(call level_rules,mje_bank,,,$(PLATFORM_DIR)/lef/fakeram_256x64.lef))
 $(eval $(call level_rules,sargasso_mje,$(BANK_VIEWS),$(BANK_VIEWS),$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_DIR)/mje_bank/mje_bank.lef))
 
-$(BUILD_DIR)/mje_bank/abstract.sum: $(BUILD_DIR)/mje_bank/place.odb $(call sdc_file,mje_bank) flow/lib/abstract.tcl $(FLOW_LIB) FORCE
-	$(hash_inputs)
-
-$(BANK_VIEWS) &: $(BUILD_DIR)/mje_bank/abstract.sum
-	for corner in slow fast typical; do \
-		LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) CORNERS=$$corner SDC_FILE=$(call sdc_file,mje_bank) \
-		$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/mje_bank/logs/abstract_$$corner.log \
-		flow/lib/abstract.tcl || exit 1; done
-
-mje_bank-abstract: $(BANK_VIEWS)
-
 synth: mje_bank-synth sargasso_mje-synth
 floorplan: mje_bank-floorplan sargasso_mje-floorplan
 place: mje_bank-place sargasso_mje-place
@@ -315,3 +304,30 @@ sargasso_mje-views: $(TOP_VIEWS)
 
 sargasso_mje-route-image: $(TOP)/final.gds
 	klayout -b -r flow/lib/route_image.py -rd gds=$< -rd out=runs/sargasso_mje_route.png
+
+# Hand-off views of the routed bank, written from its budget SDC. That is the functional SDC with the
+# clock port left undriven, since write_timing_model would count the driving cell into every arc.
+$(BANK)/mje_bank.sdc: $(BANK_SDC)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.tmp
+	grep -q -- '-no_clocks' $@.tmp
+	mv $@.tmp $@
+
+BANK_SPEF := $(foreach corner,slow fast typical,$(BANK)/mje_bank_$(corner).spef)
+$(BANK_SPEF) &: $(BANK)/final.odb flow/lib/extract.tcl
+	SOURCE_DB=$(BANK)/final.odb SPEF_FILES="$(BANK_SPEF)" $(BANK_RUN) -log $(BANK)/logs/views_extract.log flow/lib/extract.tcl
+
+$(BANK)/abstract.sum: $(BANK)/final.odb $(BANK)/mje_bank.sdc $(BANK_SPEF) $(FLOW_LIB) flow/lib/views.tcl FORCE
+	$(hash_inputs)
+
+$(BANK_VIEWS) $(BANK)/mje_bank.v &: $(BANK)/abstract.sum
+	for corner in slow fast typical; do \
+		CORNERS=$$corner LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(BANK)/mje_bank.sdc THREADS=$(BANK_THREADS) \
+		$(OPENROAD) -exit -no_init -threads $(BANK_THREADS) -log $(BANK)/logs/views_$$corner.log \
+		flow/lib/views.tcl || exit 1; done
+
+mje_bank-abstract: $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(BANK)/mje_bank.sdc $(BANK)/final.gds
+
+runs/mje_bank_route.png: $(BANK)/final.gds flow/lib/route_image.py
+	klayout -b -r flow/lib/route_image.py -rd gds=$(BANK)/final.gds -rd out=$@
+
+mje_bank-route-image: runs/mje_bank_route.png

@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# All four copies share the top's test_mode port, which only the top's reset synchronisers use.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no asynchronous reset to bypass in test, and keeps the port so that every copy matches the top's scan interface"

@@ -1,0 +1,40 @@
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+
+read_db $build_dir/cts.odb
+read_timing_libraries
+constrain_with_tree
+set_parasitic_layers
+set_dont_use $dont_use_cells
+
+# a quarter of each layer's tracks is kept back for the detailed router
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 25 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+check_placement -verbose
+
+repair_antennas -iterations 3
+check_antennas -report_file $build_dir/reports/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_corners grt
+
+write_db $build_dir/grt.odb
+write_guides $build_dir/grt.guide

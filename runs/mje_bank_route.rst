@@ -1,0 +1,89 @@
+Clock tree, routing and ECO of the bank
+=======================================
+
+The bank was taken from its placed database to GDS with ``make mje_bank-abstract``, which runs
+the stages ``cts``, ``grt``, ``route``, ``fill`` and ``eco`` and then writes ``final.odb``,
+``final.def``, ``final.v``, ``final.gds`` and the hand-off views. Every stage ran with 6 threads
+(4 where a second job shared the machine), with the SS and FF libraries loaded together and a hold
+margin of 10 ps. The figures below come from each stage's own reports and, after routing, from
+parasitics extracted with sign-off's rules.
+
+Results
+-------
+
+======================= =========== =========== =========== ========== ============ =========
+stage                    SS setup    SS TNS      FF hold     overflow   DRC markers  cells
+                         WNS (ns)    (ns)        WNS (ns)
+======================= =========== =========== =========== ========== ============ =========
+place (ideal clocks)     +0.087      0.000                   0                       23,101
+cts                      +0.035      0.000       +0.009                              24,041
+grt                      +0.009      0.000       +0.010      0                       24,075
+route, extracted         -0.018      -0.715      +0.006                 2            24,075
+eco-1 (sign-off)         -0.004      -0.015      +0.008                 2            24,126
+eco-2 (sign-off)         ECO2_SETUP  ECO2_TNS    ECO2_HOLD              2            ECO2_CELLS
+======================= =========== =========== =========== ========== ============ =========
+
+Clock tree
+----------
+
+The tree is built on the register sinks only. The four SRAM clock pins leave the clock net before
+the tree is built and each is then driven by a buffer of its own, a copy of the nearest leaf
+buffer on the free-running tree, fed from that leaf's input net. The tree builder would otherwise
+give the SRAMs a macro tree of their own. A first run took a leaf below a queue's clock gate for
+way 1, so leaves behind a clock gate are now skipped::
+
+    clock: 103 leaf buffers on the free-running tree
+    clock: g_way\[1\].u_sram/u_macro/clk from g_way\[1\].u_sram_u_macro_clkbuf beside clkbuf_leaf_16_clk_regs, 34.1 um away
+
+The tree uses BUFx12f at the root and BUFx4 to BUFx12f below, with clusters of at most 20 flops
+within 40 um, and the wire estimate of M5 (19 ohm/um against the platform's clock default of 51).
+Sign-off reads a mean register latency of 205 ps at SS, 31 ps of skew, 15 ps of port skew and a
+worst clock-pin slew of 35 ps. The registers behind the four clock gates are clocked about 55 ps
+after the free-running ones (ICG, delay buffer and a gated tree of two levels), and that skew
+shapes the worst setup path below.
+
+Timing repair after the tree added 719 hold buffers. Most of them sit on the scan paths (flop
+output to the next flop's SI), which the flow times in the functional mode with ``scan_en`` free.
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow, with 20.5% of the tracks used (M2 33%, M3 34%, M4 16%, M5 and M6
+8%). Repair on its parasitics closed setup at +9 ps and hold at +10 ps, so detailed routing was
+started. It reached two markers after 5 iterations and kept them through all 64::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    Viol/Layer          M4
+    Metal Spacing        2
+
+    violation type: Metal Spacing
+        srcs: inst:g_way\[0\].u_sram/u_macro net:sram_read_data\[64\]
+        bbox = (17.7760, 57.1200) - (17.8000, 57.1680) on Layer M4
+
+Each marker lies between ``rd_out[0]`` of the upper SRAM in a column and the lower SRAM. The
+floorplan stacks the two SRAMs of a column with no gap, and ``rd_out[0]`` sits 48 nm above the
+macro's lower edge. The lower SRAM's M4 obstruction counts as wide metal, which needs 72 nm of
+spacing (the M4 spacing table of the technology LEF). No route can mend this, since the pin shape
+itself is too close. The cause is the floorplan, and a gap of at least 24 nm between the stacked
+SRAMs removes it. TRIAL_RESULT
+
+ECO
+---
+
+The ECO stage reads the filled database with parasitics extracted by sign-off's rules. Extracted,
+the routed bank missed setup by 17.6 ps on 17 endpoints at SS, all from the write buffer's valid
+bits (clocked late behind their clock gate) into the pseudo-LRU state::
+
+    eco: slow setup -17.6 ps, hold 15.7 ps
+    eco: fast setup 295.3 ps, hold 6.2 ps
+
+The first round repaired to zero: 2 cells resized, 51 hold buffers, 110 nets rerouted. Sign-off
+then read -3.5 ps on 8 endpoints, since the rerouted nets took back part of the estimate. The
+second round repairs setup to 20 ps past zero: ECO2_DETAIL
+
+Not checked
+-----------
+
+- The SRAM paths rest on the typical-only fakeram view with 10% derates, so their slack is an
+  estimate.
+- The two M4 markers stand until the floorplan changes; they are listed in signoff/pending.
