@@ -72,7 +72,14 @@
       "tb/mje_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/set_sequence_updates.hex",
+      "tests/cases/set_sequence_evictions.hex",
+      "tests/cases/set_sequence_lookups.hex",
+      "tests/cases/set_sequence_ways.hex",
+      "tests/cases/set_sequence_dirty.hex",
+      "tests/cases/set_sequence_page.hex"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

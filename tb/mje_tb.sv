@@ -160,7 +160,7 @@ module mje_tb;
   bit accepted_evicted[$];
   bit accepted_lost[$];
   int newest_id[logic [31:0]];
-  int ppn_id[logic [31:0]];
+  int mapping_id[logic [63:0]];
   int last_journaled_id[logic [31:0]];
   int miss_claims[$];
   int unverifiable_claims = 0;
@@ -231,6 +231,8 @@ module mje_tb;
   logic [31:0] reply_log_lpn[$];
   bit reply_log_hit[$];
   bit reply_log_error[$];
+  bit reply_log_trim[$];
+  logic [31:0] reply_log_ppn[$];
 
   // reset tracking
   bit rst_previous = 1'b0;
@@ -262,6 +264,9 @@ module mje_tb;
   int padded_pages = 0;
   int last_page_real_records = 0;
   int last_beat_cycle = 0;
+  logic [127:0] last_page[256];
+  bit record_log_enable = 1'b0;
+  logic [65:0] record_log[$];
 
   // writeback requests
   int wb_ready_pct = 100;
@@ -484,7 +489,7 @@ module mje_tb;
     accepted_journaled.push_back(1'b0);
     accepted_evicted.push_back(1'b0);
     accepted_lost.push_back(1'b0);
-    ppn_id[item.ppn] = id;
+    mapping_id[{item.lpn, item.ppn}] = id;
     count_updates++;
     total_accepted++;
     port_accepts[port]++;
@@ -543,6 +548,8 @@ module mje_tb;
       reply_log_lpn.push_back(lpn);
       reply_log_hit.push_back(lk_rsp_hit);
       reply_log_error.push_back(lk_rsp_error);
+      reply_log_trim.push_back(lk_rsp_trim);
+      reply_log_ppn.push_back(lk_rsp_ppn);
     end
     if (lk_rsp_error && !error_allowed[set_index]) begin
       report_error($sformatf("lookup %08h (bank %0d set %0d) presented in cycle %0d replied error", lpn,
@@ -685,11 +692,14 @@ module mje_tb;
       report_error($sformatf("record %0d has reserved op 2 (lpn %08h)", index, lpn));
       return;
     end
-    if (!ppn_id.exists(ppn)) begin
+    if (record_log_enable) begin
+      record_log.push_back(record);
+    end
+    if (!mapping_id.exists({lpn, ppn})) begin
       report_error($sformatf("record %0d (lpn %08h ppn %08h op %0d) is no accepted mapping", index, lpn, ppn, op));
       return;
     end
-    id = ppn_id[ppn];
+    id = mapping_id[{lpn, ppn}];
     if ((hash_page(lpn) & 32'h3FF) == trace_set) begin
       $display("trace cycle %0d: set %0d record %0d lpn %08h ppn %08h op %0d", cycle, trace_set, index, lpn, ppn, op);
     end
@@ -758,6 +768,7 @@ module mje_tb;
       end
     end
     last_page_real_records = real_records;
+    last_page = page_beats;
     count_pages++;
   endtask
 
@@ -942,11 +953,12 @@ module mje_tb;
 
   // apb checks while presetn is low
   int presetn_low_cycles = 0;
+  int presetn_quiet_cycles = 4;
 
   always @(posedge pclk) begin
     if (!presetn) begin
       presetn_low_cycles++;
-      if (presetn_low_cycles > 4 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)) begin
+      if (presetn_low_cycles > presetn_quiet_cycles && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)) begin
         report_error($sformatf("presetn low: pready %0b pslverr %0b prdata %08h", apb_pready, apb_pslverr, apb_prdata));
       end
     end else begin
@@ -1605,13 +1617,356 @@ module mje_tb;
     final_check();
   endtask
 
+  // reference model case: one set's update sequence, read from tests/cases
+  localparam int CASE_ENTRIES = 64;
+  // the threshold the case files were written with
+  localparam int CASE_THRESHOLD = 2;
+
+  logic [67:0] case_updates[CASE_ENTRIES];
+  logic [67:0] case_evictions[CASE_ENTRIES];
+  logic [31:0] case_lookups[4 * CASE_ENTRIES];
+  logic [59:0] case_ways[5];
+  logic [15:0] case_dirty[3 * CASE_ENTRIES];
+  logic [127:0] case_page[256];
+  int case_update_count = 0;
+  int case_eviction_count = 0;
+  int case_lookup_count = 0;
+  int case_dirty_count = 0;
+  int case_bank = 0;
+  int case_set = 0;
+
+  task automatic load_case();
+    for (int index = 0; index < CASE_ENTRIES; index++) begin
+      case_updates[index] = '1;
+      case_evictions[index] = '1;
+    end
+    foreach (case_lookups[i]) begin
+      case_lookups[i] = '1;
+    end
+    foreach (case_dirty[i]) begin
+      case_dirty[i] = '1;
+    end
+    foreach (case_ways[i]) begin
+      case_ways[i] = '1;
+    end
+    foreach (case_page[i]) begin
+      case_page[i] = '1;
+    end
+    $readmemh("tests/cases/set_sequence_updates.hex", case_updates);
+    $readmemh("tests/cases/set_sequence_evictions.hex", case_evictions);
+    $readmemh("tests/cases/set_sequence_lookups.hex", case_lookups);
+    $readmemh("tests/cases/set_sequence_ways.hex", case_ways);
+    $readmemh("tests/cases/set_sequence_dirty.hex", case_dirty);
+    $readmemh("tests/cases/set_sequence_page.hex", case_page);
+
+    // counts up to the first unfilled entry
+    case_update_count = 0;
+    while (case_update_count < CASE_ENTRIES && case_updates[case_update_count] != '1) begin
+      case_update_count++;
+    end
+    case_eviction_count = 0;
+    while (case_eviction_count < CASE_ENTRIES && case_evictions[case_eviction_count] != '1) begin
+      case_eviction_count++;
+    end
+    case_lookup_count = 0;
+    while (case_lookup_count < CASE_ENTRIES && case_lookups[4 * case_lookup_count] != '1) begin
+      case_lookup_count++;
+    end
+    case_dirty_count = 0;
+    while (case_dirty_count < CASE_ENTRIES && case_dirty[3 * case_dirty_count] != '1) begin
+      case_dirty_count++;
+    end
+    if (case_update_count == 0 || case_eviction_count == 0 || case_lookup_count == 0 || case_dirty_count == 0
+        || case_ways[4] == '1 || case_page[255] == '1) begin
+      report_error($sformatf("case files incomplete: %0d updates, %0d evictions, %0d lookups, %0d dirty counts",
+                             case_update_count, case_eviction_count, case_lookup_count, case_dirty_count));
+    end
+    case_bank = bank_of(case_updates[0][31:0]);
+    case_set = set_of(case_updates[0][31:0]);
+    for (int index = 0; index < case_update_count; index++) begin
+      if (bank_of(case_updates[index][31:0]) != 2'(case_bank) || set_of(case_updates[index][31:0]) != 8'(case_set)) begin
+        report_error($sformatf("case update %0d (lpn %08h) is not in bank %0d set %0d", index,
+                               case_updates[index][31:0], case_bank, case_set));
+      end
+    end
+    note($sformatf("case of bank %0d set %0d: %0d updates, %0d evictions, %0d lookups", case_bank, case_set,
+                   case_update_count, case_eviction_count, case_lookup_count));
+  endtask
+
+  // the case's updates on the host port, one after another
+  task automatic apply_case_updates();
+    update_t item;
+    for (int index = 0; index < case_update_count; index++) begin
+      item.op = case_updates[index][65:64];
+      item.ppn = case_updates[index][63:32];
+      item.lpn = case_updates[index][31:0];
+      port_queue[0].push_back(item);
+    end
+    wait_ports_empty();
+    wait_cycles(60);
+  endtask
+
+  // journal records of the case's set against a list, in journal order
+  task automatic check_case_records(input logic [65:0] expected[$], input string name);
+    logic [65:0] seen[$];
+    foreach (record_log[i]) begin
+      if (bank_of(record_log[i][31:0]) == 2'(case_bank) && set_of(record_log[i][31:0]) == 8'(case_set)) begin
+        seen.push_back(record_log[i]);
+      end
+    end
+    if (seen.size() != expected.size()) begin
+      report_error($sformatf("%s: %0d records of the case's set, expected %0d", name, seen.size(), expected.size()));
+    end
+    for (int index = 0; index < seen.size() && index < expected.size(); index++) begin
+      if (seen[index] !== expected[index]) begin
+        report_error($sformatf("%s: record %0d is op %0d ppn %08h lpn %08h, expected op %0d ppn %08h lpn %08h", name, index,
+                               seen[index][65:64], seen[index][63:32], seen[index][31:0],
+                               expected[index][65:64], expected[index][63:32], expected[index][31:0]));
+      end
+    end
+  endtask
+
+  task automatic check_case_evictions();
+    logic [65:0] expected[$];
+    for (int index = 0; index < case_eviction_count; index++) begin
+      expected.push_back(case_evictions[index][65:0]);
+    end
+    check_case_records(expected, "case evictions");
+  endtask
+
+  // lookups of every page of the case against the model's replies
+  task automatic check_case_lookups();
+    logic [31:0] lpn;
+    start_reply_log();
+    for (int index = 0; index < case_lookup_count; index++) begin
+      lookup_queue.push_back(case_lookups[4 * index]);
+    end
+    wait_cycles(case_lookup_count + 20);
+    reply_log_enable = 1'b0;
+    if (reply_log_lpn.size() != case_lookup_count) begin
+      report_error($sformatf("case lookups: %0d replies to %0d lookups", reply_log_lpn.size(), case_lookup_count));
+      return;
+    end
+    for (int index = 0; index < case_lookup_count; index++) begin
+      lpn = case_lookups[4 * index];
+      if (reply_log_lpn[index] !== lpn || reply_log_hit[index] !== case_lookups[4 * index + 1][0]
+          || reply_log_trim[index] !== case_lookups[4 * index + 2][0] || reply_log_error[index] !== 1'b0
+          || (reply_log_hit[index] && reply_log_ppn[index] !== case_lookups[4 * index + 3])) begin
+        report_error($sformatf("case lookup of %08h: hit %0b trim %0b error %0b ppn %08h, the model gives hit %0b trim %0b ppn %08h",
+                               lpn, reply_log_hit[index], reply_log_trim[index], reply_log_error[index],
+                               reply_log_ppn[index], case_lookups[4 * index + 1][0], case_lookups[4 * index + 2][0],
+                               case_lookups[4 * index + 3]));
+      end
+    end
+  endtask
+
+  // four new pages: the victims follow from the model's final ways and tree bits
+  task automatic check_case_ways();
+    logic [65:0] way_record[4];
+    bit way_valid[4];
+    logic [2:0] tree;
+    logic [65:0] expected[$];
+    update_t item;
+    int way;
+    for (int index = 0; index < 4; index++) begin
+      way_valid[index] = case_ways[index][56];
+      way_record[index] = {case_ways[index][55:54], case_ways[index][31:0],
+                           page_at(2'(case_bank), 8'(case_set), case_ways[index][53:32])};
+    end
+    tree = case_ways[4][2:0];
+    record_log.delete();
+    for (int index = 0; index < 4; index++) begin
+      item.lpn = page_at(2'(case_bank), 8'(case_set), 22'h3F_FF00 + 22'(index));
+      item.ppn = next_ppn();
+      item.op = 2'd0;
+      port_queue[0].push_back(item);
+      way = -1;
+      for (int candidate = 0; candidate < 4; candidate++) begin
+        if (way < 0 && !way_valid[candidate]) begin
+          way = candidate;
+        end
+      end
+      if (way < 0) begin
+        way = tree[0] ? 2 + tree[2] : tree[1];
+        expected.push_back(way_record[way]);
+      end
+      way_valid[way] = 1'b1;
+      way_record[way] = {item.op, item.ppn, item.lpn};
+      if (way < 2) begin
+        tree[0] = 1'b1;
+        tree[1] = (way == 0);
+      end else begin
+        tree[0] = 1'b0;
+        tree[2] = (way == 2);
+      end
+    end
+    wait_ports_empty();
+    wait_cycles(60);
+    flush_journal();
+    check_case_records(expected, "victims after the case");
+  endtask
+
+  // segments made pending by the case are requested once each, then the counts rebase
+  task automatic check_case_dirty();
+    int requested[$];
+    int quiet;
+    int segment;
+    wait_cycles(100);
+    quiet = 0;
+    while (quiet < 100 && requested.size() <= case_dirty_count) begin
+      if (wb_valid) begin
+        requested.push_back(wb_segment);
+        wb_pulse_at = cycle + 2;
+        wait_cycles(12);
+        quiet = 0;
+      end else begin
+        wait_cycles(1);
+        quiet++;
+      end
+    end
+    for (int index = 0; index < case_dirty_count; index++) begin
+      int times;
+      segment = case_dirty[3 * index];
+      times = 0;
+      foreach (requested[i]) begin
+        if (requested[i] == segment) begin
+          times++;
+        end
+      end
+      if (times != 32'(case_dirty[3 * index + 2][0])) begin
+        report_error($sformatf("case segment %03h (count %0d, pending %0d) was requested %0d times", segment,
+                               case_dirty[3 * index + 1], case_dirty[3 * index + 2][0], times));
+      end
+    end
+    foreach (requested[i]) begin
+      bit listed;
+      listed = 1'b0;
+      for (int index = 0; index < case_dirty_count; index++) begin
+        listed |= requested[i] == int'(case_dirty[3 * index]);
+      end
+      if (!listed) begin
+        report_error($sformatf("case requested segment %03h, which has no count in the model", requested[i]));
+      end
+    end
+
+    // the counts left behind are the model's, minus the segments just cleared
+    set_threshold(64);
+    for (int index = 0; index < 1024; index++) begin
+      segment_records[index] = 0;
+      wb_requests[index] = 0;
+    end
+    for (int index = 0; index < case_dirty_count; index++) begin
+      if (!case_dirty[3 * index + 2][0]) begin
+        segment_records[case_dirty[3 * index][9:0]] = int'(case_dirty[3 * index + 1]);
+      end
+    end
+  endtask
+
+  // sets run: records, lookups and the final ways of the case
+  task automatic run_case_in_set();
+    load_case();
+    record_log.delete();
+    record_log_enable = 1'b1;
+    apply_case_updates();
+    check_case_lookups();
+    flush_journal();
+    check_case_evictions();
+    check_case_ways();
+    record_log_enable = 1'b0;
+  endtask
+
+  // journal run: the whole page of the case, its lookups and dirty counts
+  task automatic run_case_page();
+    int mismatches;
+    load_case();
+    wb_ready_pct = 0;
+    apb_write(REG_SEQ_START_LO, case_page[0][31:0]);
+    apb_write(REG_SEQ_START_HI, {16'd0, case_page[0][47:32]});
+    apb_write(REG_THRESHOLD, 32'(CASE_THRESHOLD));
+    record_log.delete();
+    record_log_enable = 1'b1;
+    apply_case_updates();
+    check_case_lookups();
+    flush_journal();
+    record_log_enable = 1'b0;
+    check_case_evictions();
+    if (count_pages != 1) begin
+      report_error($sformatf("%0d pages after the case, expected 1", count_pages));
+    end
+    mismatches = 0;
+    for (int beat = 0; beat < BEATS_PER_PAGE; beat++) begin
+      if (last_page[beat] !== case_page[beat]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          report_error($sformatf("case page beat %0d is %032h, the model gives %032h", beat, last_page[beat], case_page[beat]));
+        end
+      end
+    end
+    note($sformatf("case page: %0d of 256 beats differ from the model", mismatches));
+    check_case_dirty();
+    wb_ready_pct = 100;
+  endtask
+
+  // every set of every bank from the host port alone, so the cache model checks each victim
+  task automatic sweep_all_sets(input int rounds);
+    logic [31:0] recent_page[1024];
+    bit recent_valid[1024];
+    int order[1024];
+    int pick;
+    int swap;
+    int records_before;
+    logic [31:0] page;
+    records_before = count_records;
+    for (int index = 0; index < 1024; index++) begin
+      recent_valid[index] = 1'b0;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int index = 0; index < 1024; index++) begin
+        order[index] = index;
+      end
+      for (int index = 1023; index > 0; index--) begin
+        pick = $urandom_range(index);
+        swap = order[index];
+        order[index] = order[pick];
+        order[pick] = swap;
+      end
+      foreach (order[i]) begin
+        if (recent_valid[order[i]] && $urandom_range(4) == 0) begin
+          page = recent_page[order[i]];
+        end else begin
+          page = page_in_set(order[i] % 4, order[i] / 4, $urandom_range(22'h3F_FFFF));
+        end
+        recent_page[order[i]] = page;
+        recent_valid[order[i]] = 1'b1;
+        push_update(0, page, random_op());
+      end
+      for (int index = 0; index < 48; index++) begin
+        lookup_queue.push_back(recent_page[$urandom_range(1023)]);
+      end
+      while (port_queue[0].size() > 256) begin
+        wait_cycles(16);
+      end
+    end
+    wait_ports_empty();
+    wait_cycles(100);
+    flush_journal();
+    note($sformatf("set sweep: %0d records, %0d sets checked without the order model", count_records - records_before,
+                   uncertain_sets));
+  endtask
+
   // sets: one set at full rate
-  task automatic count_set_hits(input logic [31:0] pool[10], input string name);
-    int hits;
+  task automatic start_reply_log();
     reply_log_lpn.delete();
     reply_log_hit.delete();
     reply_log_error.delete();
+    reply_log_trim.delete();
+    reply_log_ppn.delete();
     reply_log_enable = 1'b1;
+  endtask
+
+  task automatic count_set_hits(input logic [31:0] pool[10], input string name);
+    int hits;
+    start_reply_log();
     for (int index = 0; index < 10; index++) begin
       lookup_queue.push_back(pool[index]);
     end
@@ -1682,6 +2037,10 @@ module mje_tb;
     // both ports on one set, checked by the lookup and journal rules
     set_traffic(mixed_pool, 600, 2);
     count_set_hits(mixed_pool, "two-port set");
+
+    // the reference model's sequence in one set, then every set evicting several times
+    run_case_in_set();
+    sweep_all_sets(10);
     final_check();
   endtask
 
@@ -1727,6 +2086,95 @@ module mje_tb;
     apb_write(REG_POISON_CLEAR, 32'(bank << 8) | 32'(set));
     wait_cycles(30);
     error_allowed[set * 4 + bank] = 1'b0;
+  endtask
+
+  // many poisoned sets in every bank, reported lowest bank and set first and cleared one by one
+  task automatic poison_walk();
+    int counts[4] = '{32, 32, 32, 128};
+    int first[4] = '{0, 32, 64, 96};
+    int poisoned[$];
+    int chosen[$];
+    int index;
+    int bank;
+    int set;
+    logic [31:0] value;
+    logic [3:0] banks;
+    apb_write(REG_INJECT_MASK_LO, 32'h0000_0020);
+    apb_write(REG_INJECT_MASK_HI, 32'h0000_0100);
+
+    // one set of every pair in bank 3, one of every eight in the others
+    for (bank = 0; bank < 4; bank++) begin
+      int group;
+      group = 256 / counts[bank];
+      for (int slot = 0; slot < counts[bank]; slot++) begin
+        chosen.push_back(bank * 256 + slot * group + $urandom_range(group - 1));
+      end
+    end
+
+    // arm a bank, then one write to it while no other update of that bank is in flight
+    for (int round = 0; round < 128; round++) begin
+      for (bank = 0; bank < 4; bank++) begin
+        if (round < counts[bank]) begin
+          set = chosen[first[bank] + round] % 256;
+          error_allowed[set * 4 + bank] = 1'b1;
+          apb_write(REG_INJECT_CTRL, 32'(bank << 4) | 32'h1);
+          push_update(0, page_in_set(bank, set, 4000 + round), 2'd0);
+        end
+      end
+      wait_ports_empty();
+      wait_cycles(20);
+    end
+
+    // a second write to each set reads the bad word and poisons the set
+    foreach (chosen[i]) begin
+      push_update(0, page_in_set(chosen[i] / 256, chosen[i] % 256, 5000 + i), 2'd0);
+    end
+    wait_ports_empty();
+    wait_cycles(60);
+    read_counter(REG_ECC_UNCORRECTABLE, expect_uncorrectable, "ECC_UNCORRECTABLE after poisoning");
+    foreach (chosen[i]) begin
+      error_required[(chosen[i] % 256) * 4 + chosen[i] / 256] = 1'b1;
+      lookup_queue.push_back(page_in_set(chosen[i] / 256, chosen[i] % 256, 5000 + i));
+    end
+    wait_cycles(chosen.size() + 20);
+
+    // walk: each read shows the lowest, each clear reveals the next
+    poisoned = chosen;
+    poisoned.sort();
+    index = 0;
+    while (poisoned.size() > 0) begin
+      bank = poisoned[0] / 256;
+      set = poisoned[0] % 256;
+      apb_read(REG_POISON, value);
+      if (value !== (32'h8000_0000 | 32'(bank << 8) | 32'(set))) begin
+        report_error($sformatf("POISON %08h with %0d sets poisoned, expected bank %0d set %0d", value, poisoned.size(), bank, set));
+      end
+      if (index % 16 == 0) begin
+        banks = '0;
+        foreach (poisoned[i]) begin
+          banks[poisoned[i] / 256] = 1'b1;
+        end
+        apb_read(REG_STATUS, value);
+        if (value[7:4] !== banks) begin
+          report_error($sformatf("STATUS poisoned banks %04b, expected %04b", value[7:4], banks));
+        end
+      end
+      error_required[set * 4 + bank] = 1'b0;
+      apb_write(REG_POISON_CLEAR, 32'(bank << 8) | 32'(set));
+      void'(poisoned.pop_front());
+      index++;
+    end
+    expect_poison(1'b0, 0, 0, 4'b0000);
+
+    // cleared sets reply without error
+    wait_cycles(30);
+    foreach (chosen[i]) begin
+      error_allowed[(chosen[i] % 256) * 4 + chosen[i] / 256] = 1'b0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      lookup_queue.push_back(page_in_set(chosen[i * 14] / 256, chosen[i * 14] % 256, 5000 + i * 14));
+    end
+    wait_cycles(40);
   endtask
 
   task automatic test_ecc();
@@ -1816,6 +2264,7 @@ module mje_tb;
     clear_poison(2, 90);
     expect_poison(1'b0, 0, 0, 4'b0000);
     read_counter(REG_ECC_UNCORRECTABLE, expect_uncorrectable, "ECC_UNCORRECTABLE");
+    poison_walk();
     final_check();
   endtask
 
@@ -1823,6 +2272,7 @@ module mje_tb;
   task automatic test_journal();
     int pages_before;
     logic [31:0] value;
+    run_case_page();
     stop_traffic();
     apb_write(REG_SEQ_START_LO, 32'hFFFF_FFFE);
     apb_write(REG_SEQ_START_HI, 32'h0000_1234);
@@ -1833,6 +2283,7 @@ module mje_tb;
     for (int index = 0; index < 200; index++) begin
       page_pool.push_back(set_group_page());
     end
+    pages_before = count_pages;
     wait_cycles(400);
     jr_ready_pct = 0;
     wait_cycles(300);
@@ -1843,11 +2294,12 @@ module mje_tb;
     jr_ready_pct = 100;
     stop_traffic();
     drain_stream();
-    if (count_pages < 2) begin
-      report_error($sformatf("only %0d pages in the journal run", count_pages));
+    if (count_pages - pages_before < 2) begin
+      report_error($sformatf("only %0d pages in the journal run", count_pages - pages_before));
     end
 
     // partial page, then a flush of an empty page closes nothing
+    flush_journal();
     push_update(0, set_group_page(), 2'd0);
     for (int index = 0; index < 30; index++) begin
       push_update(index % 2, set_group_page(), 2'd0);
@@ -1927,6 +2379,154 @@ module mje_tb;
     wait_cycles(60);
   endtask
 
+  // a tag for every segment in any set: the hash is linear, so the segment of a set's pages
+  // is a fixed linear function of the tag plus the segment of tag 0
+  int segment_tag[1024];
+
+  task automatic build_segment_tags();
+    logic [31:0] base;
+    logic [31:0] page;
+    logic [9:0] value;
+    int found;
+    for (int index = 0; index < 1024; index++) begin
+      segment_tag[index] = -1;
+    end
+    base = page_at(2'd0, 8'd0, 22'd0);
+    found = 0;
+    for (int tag = 0; tag < 65536 && found < 1024; tag++) begin
+      page = page_at(2'd0, 8'd0, 22'(tag));
+      value = page[31:22] ^ base[31:22];
+      if (segment_tag[value] < 0) begin
+        segment_tag[value] = tag;
+        found++;
+      end
+    end
+    if (found < 1024) begin
+      report_error($sformatf("the tags of one set reach only %0d segments", found));
+    end
+  endtask
+
+  function automatic logic [31:0] segment_page(input int index, input int segment);
+    logic [31:0] base;
+    base = page_at(2'(index % 4), 8'(index / 4), 22'd0);
+    return page_at(2'(index % 4), 8'(index / 4), 22'(segment_tag[10'(segment) ^ base[31:22]]));
+  endfunction
+
+  task automatic wait_writeback_quiet();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 100) begin
+      wait_cycles(1);
+      waited++;
+      quiet = wb_valid ? 0 : quiet + 1;
+      if (waited > 20000) begin
+        report_error("writeback requests did not stop");
+        break;
+      end
+    end
+  endtask
+
+  // every segment gets exactly four records, so at threshold 4 every segment is requested once
+  task automatic check_segment_round(input int records_before[1024], input int requests_before[1024], input string name);
+    int wrong;
+    wrong = 0;
+    for (int segment = 0; segment < 1024; segment++) begin
+      if (segment_records[segment] - records_before[segment] != 4 || wb_requests[segment] - requests_before[segment] != 1) begin
+        wrong++;
+        if (wrong <= 4) begin
+          report_error($sformatf("%s: segment %0d got %0d records and %0d requests, expected 4 and 1", name, segment,
+                                 segment_records[segment] - records_before[segment],
+                                 wb_requests[segment] - requests_before[segment]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d of 1024 segments wrong", name, wrong));
+  endtask
+
+  // Four pages of chosen segments fill every set, and four new pages per set evict them,
+  // first with requests taken as they come, then with wb_ready held low until all 1024 wait.
+  task automatic segment_rounds();
+    int order[1024];
+    int records_before[1024];
+    int requests_before[1024];
+    int pick;
+    int swap;
+    int requests;
+    logic [31:0] page;
+    build_segment_tags();
+    apb_write(REG_THRESHOLD, 32'd4);
+    wb_ready_pct = 100;
+    for (int index = 0; index < 1024; index++) begin
+      order[index] = index;
+    end
+    for (int index = 1023; index > 0; index--) begin
+      pick = $urandom_range(index);
+      swap = order[index];
+      order[index] = order[pick];
+      order[pick] = swap;
+    end
+
+    // fill, no eviction
+    for (int round = 0; round < 4; round++) begin
+      foreach (order[i]) begin
+        page = segment_page(order[i], (order[i] + 256 * round) % 1024);
+        if (page[31:22] != 10'((order[i] + 256 * round) % 1024)) begin
+          report_error($sformatf("page %08h is not in segment %0d", page, (order[i] + 256 * round) % 1024));
+        end
+        push_update(order[i] % 2, page, 2'd0);
+      end
+    end
+    wait_ports_empty();
+    wait_cycles(100);
+    read_counter(REG_EVICTIONS, 0, "EVICTIONS after four pages in every set");
+
+    // evict at full rate with requests taken
+    records_before = segment_records;
+    requests_before = wb_requests;
+    for (int round = 0; round < 4; round++) begin
+      foreach (order[i]) begin
+        push_update(order[i] % 2, segment_page(order[i], (1023 - order[i] + 256 * round) % 1024), 2'd0);
+      end
+    end
+    wait_ports_empty();
+    wait_cycles(100);
+    flush_journal();
+    wait_writeback_quiet();
+    check_segment_round(records_before, requests_before, "segments with requests taken");
+
+    // evict again with every request held
+    wb_ready_pct = 0;
+    records_before = segment_records;
+    requests_before = wb_requests;
+    requests = count_wb;
+    for (int round = 0; round < 4; round++) begin
+      foreach (order[i]) begin
+        push_update(order[i] % 2, page_in_set(order[i] % 4, order[i] / 4, 22'h20_0000 + $urandom_range(22'h1F_FFFF)), 2'd0);
+      end
+    end
+    wait_ports_empty();
+    wait_cycles(100);
+    flush_journal();
+    wait_cycles(200);
+    if (count_wb != requests || !wb_valid) begin
+      report_error($sformatf("held requests: %0d taken, wb_valid %0b", count_wb - requests, wb_valid));
+    end
+    wb_ready_pct = 100;
+    wait_writeback_quiet();
+    check_segment_round(records_before, requests_before, "segments held pending");
+    read_counter(REG_WB_REQUESTS, count_wb, "WB_REQUESTS after the segment rounds");
+
+    // a fresh engine for the tests that follow
+    rst_n = 1'b0;
+    wait_cycles(20);
+    @(negedge pclk);
+    #0.3;
+    rst_n = 1'b1;
+    firmware_start(48'h0000_0000_0600, 16'd64);
+  endtask
+
   task automatic test_writeback();
     int expected;
     int wrong;
@@ -1938,6 +2538,8 @@ module mje_tb;
     int transitions;
     int probe;
     int accept_at;
+
+    segment_rounds();
 
     // pending segments while wb_ready stays low
     apb_write(REG_THRESHOLD, 32'd2);
@@ -2131,6 +2733,83 @@ module mje_tb;
     lookup_auto = 1;
   endtask
 
+  // test_mode takes every reset straight from its port, so a cut access ends at once
+  task automatic reset_in_test_mode(input logic [47:0] sequence_start);
+    logic [31:0] value;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    test_mode = 1'b1;
+    wait_cycles(10);
+
+    // presetn in mid-access: the bus is quiet from the first pclk edge
+    presetn_quiet_cycles = 1;
+    background_done = 1'b0;
+    fork
+      begin
+        logic [31:0] read_data;
+        bit error_flag;
+        int wait_count;
+        bit abort_flag;
+        apb_access(1'b1, REG_THRESHOLD, 32'h0000_0066, read_data, error_flag, wait_count, abort_flag);
+        background_done = 1'b1;
+      end
+    join_none
+    wait (apb_psel === 1'b1);
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b0;
+    wait (background_done);
+    repeat (5) @(posedge pclk);
+    #0.4;
+    presetn = 1'b1;
+    presetn_quiet_cycles = 4;
+    apb_access(1'b0, REG_THRESHOLD, '0, value, slave_error, waits, aborted);
+    if (aborted || slave_error || (value != 32'd64 && value != 32'h66)) begin
+      report_error($sformatf("test mode, access after presetn: pslverr %0b aborted %0b THRESHOLD %08h", slave_error, aborted, value));
+    end
+
+    // rst_n in mid-access: the access ends at once
+    background_done = 1'b0;
+    fork
+      begin
+        logic [31:0] read_data;
+        bit error_flag;
+        int wait_count;
+        bit abort_flag;
+        apb_access(1'b1, REG_THRESHOLD, 32'h0000_0077, read_data, error_flag, wait_count, abort_flag);
+        note($sformatf("test mode, access cut by rst_n: pslverr %0b after %0d cycles", error_flag, wait_count));
+        if (abort_flag) begin
+          report_error("test mode, access cut by rst_n did not complete");
+        end
+        background_done = 1'b1;
+      end
+    join_none
+    wait (apb_psel === 1'b1);
+    @(posedge pclk);
+    #0.5;
+    rst_n = 1'b0;
+    repeat (3) @(posedge pclk);
+    #0.1;
+    if (!background_done) begin
+      report_error("test mode, an access in flight when rst_n fell was still open three pclk cycles later");
+    end
+    wait (background_done);
+    apb_access(1'b0, REG_ID, '0, value, slave_error, waits, aborted);
+    if (!slave_error || waits != 1) begin
+      report_error($sformatf("test mode, access with rst_n low: pslverr %0b after %0d cycles", slave_error, waits));
+    end
+
+    // back to the functional mode while rst_n still holds the engine
+    test_mode = 1'b0;
+    wait_cycles(20);
+    @(negedge pclk);
+    #0.3;
+    rst_n = 1'b1;
+    firmware_start(sequence_start, 16'd64);
+    lookup_auto = 1;
+  endtask
+
   task automatic test_reset_clk();
     logic [31:0] page;
     for (int index = 0; index < 400; index++) begin
@@ -2147,6 +2826,8 @@ module mje_tb;
     reset_clock_domain(37.0, 2.9, 48'h0000_0000_0300);
     wait_cycles(1000);
     reset_clock_domain(24.0, 4.6, 48'h0000_0000_0400);
+    wait_cycles(800);
+    reset_in_test_mode(48'h0000_0000_0500);
     lookup_auto = 0;
     port_auto = '{0, 0};
     wait_ports_empty();
