@@ -696,15 +696,17 @@ port behaviour is as follows.
    * - R
      - From the first ``clk`` cycle with ``rst_n`` high to the first cycle in
        which a presented lookup is answered
-     - R cycles, to be filled from the RTL
+     - 6 cycles: four synchroniser stages and two reset-tree stages
    * - A
      - From the first ``clk`` cycle with ``rst_n`` low to the first cycle in
        which the engine is held in reset
-     - to be filled from the RTL
+     - 5 cycles
    * - Rp
      - From the first ``pclk`` cycle with ``presetn`` high to the first cycle in
        which an access can complete
-     - to be filled from the RTL
+     - 4 ``pclk`` cycles for the bus interface; an access presented in the
+       first cycle completed after 7 wait cycles in the bench (run
+       ``reset_apb``), the crossing's own reset taking the rest
 
 A reset input released or asserted close to a clock edge can be seen one cycle
 later.

@@ -61,3 +61,23 @@ Not checked
 -----------
 
 Equivalence of the netlists against the RTL was not run here.
+
+Queue depth
+-----------
+
+The bank was synthesised at four values of ``MJE_QUEUE_DEPTH`` with the flow's synthesis script on
+the RTL of commit f4666d9 (scratch copies of ``rtl/`` with only the package changed), and the rate
+run of the bench was built at each of the two lower depths:
+
+======= ============ ============= ==========================
+depth    bank cells   area (um2)    ``updates_per_kcycle``
+======= ============ ============= ==========================
+6        22,772       5,554         1,702
+7        23,934       5,692         1,769
+8        24,878       5,798         1,786 (the committed depth)
+9        26,078       5,946         not run
+======= ============ ============= ==========================
+
+Depth 7 comes nearest the planned 24,000 cells and keeps the rate above 1,600. The layout of this
+session was built at depth 8, the value set before these counts existed, so the change to 7 waits
+for the next pass through the flow, which it restarts from the bank's synthesis.
