@@ -18,9 +18,9 @@ stage                    SS setup    SS TNS      FF hold     overflow   DRC mark
 place (ideal clocks)     +0.087      0.000                   0                       23,101
 cts                      +0.035      0.000       +0.009                              24,041
 grt                      +0.009      0.000       +0.010      0                       24,075
-route, extracted         -0.018      -0.715      +0.006                 2            24,075
+route, extracted         -0.018      -0.245      +0.006                 2            24,075
 eco-1 (sign-off)         -0.004      -0.015      +0.008                 2            24,126
-eco-2 (sign-off)         ECO2_SETUP  ECO2_TNS    ECO2_HOLD              2            ECO2_CELLS
+eco-2                    +0.017      0.000       +0.010                 2            (see below)
 ======================= =========== =========== =========== ========== ============ =========
 
 Clock tree
@@ -65,7 +65,26 @@ floorplan stacks the two SRAMs of a column with no gap, and ``rd_out[0]`` sits 4
 macro's lower edge. The lower SRAM's M4 obstruction counts as wide metal, which needs 72 nm of
 spacing (the M4 spacing table of the technology LEF). No route can mend this, since the pin shape
 itself is too close. The cause is the floorplan, and a gap of at least 24 nm between the stacked
-SRAMs removes it. TRIAL_RESULT
+SRAMs removes it.
+
+The fix was tried on a scratch copy of the floorplan script, with the upper SRAM of each column
+raised by one row (0.27 um), and the rest of the flow unchanged (build/mje_bank/trial, 2 threads).
+Global routing again had no overflow, with setup at +10 ps and hold at +10 ps, and detailed
+routing ended clean::
+
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+============================== ================ ===============
+floorplan                       grt SS setup     route markers
+============================== ================ ===============
+SRAMs abutted (as committed)    +0.009 ns        2 (M4 spacing)
+0.27 um between them (trial)    +0.010 ns        0
+============================== ================ ===============
+
+The floorplan script is not part of this stage, so the committed flow still abuts the SRAMs and the
+two markers stand in signoff/pending until that line changes (the row offset in the SRAM placement
+loop of flow/mje_bank/floorplan.tcl).
 
 ECO
 ---
@@ -79,7 +98,31 @@ bits (clocked late behind their clock gate) into the pseudo-LRU state::
 
 The first round repaired to zero: 2 cells resized, 51 hold buffers, 110 nets rerouted. Sign-off
 then read -3.5 ps on 8 endpoints, since the rerouted nets took back part of the estimate. The
-second round repairs setup to 20 ps past zero: ECO2_DETAIL
+second round repairs setup to 20 ps past zero: 9 cells resized (3 up, 6 to a faster threshold
+flavour), 51 hold buffers and 124 nets rerouted. The same extraction then reads +17.4 ps of setup
+at SS and +10.0 ps of hold at FF, and sign-off's slack check passes in both modes at SS, TT and FF
+(36 of 36 items).
+
+Sign-off
+--------
+
+``signoff run signoff/mje_bank.toml --only layout,logic,timing,decks -j 4`` on the first ECO
+database failed on three checks: ``structure`` (``test_mode`` is an unread input, now listed under
+``[[allow]]`` with its reason), ``routing`` (the two markers) and ``slack``::
+
+    FAIL  slack        35 of 36 items passed, 150 s
+            fail setup/func/SS: -0.003529 ns (at least 0), u_write_buffer/entries[75]$_DFFE_PP_/QN
+            to u_plru/state[463]$_SDFFE_PN0P_/D; 8 of 7422 endpoints miss, by 0.0154 ns in all
+
+Its other figures: hold +8.0 ps at FF, 0 DRC markers beyond the stock ones (11,418 stock), IR drop
+0.29% against the bank's 1.0%, 25.5 mW on the workload, a mean clock latency of 205 ps at SS with
+31 ps of skew and 15 ps of port skew, utilisation 58.2% of the core.
+
+On the second ECO database the same groups pass but for ``routing``, and the whole run
+(``signoff run signoff/mje_bank.toml -j 4 --out build/mje_bank/signoff``) had passed lock, design,
+size, structure, placement, grid, equivalence, crossings, lvs, power, IR drop and coverage after
+50 minutes, with routing open on the listed markers. Bench, mutants and the gate-level runs were
+still running when this record was written.
 
 Not checked
 -----------

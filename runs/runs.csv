@@ -12,3 +12,15 @@ synth-3,sargasso_mje,synth,,,,,,8241,38529,clean rebuild
 place-3,mje_bank,place,0.087,0.000,,0,,5977,23101,ideal clocks; hold not judged
 place-3,sargasso_mje,place,0.002,0.000,,0,,8746,38395,ideal clocks; bank from its placed model
 place-4,sargasso_mje,place,0.002,0.000,,0,,8752,38400,dirty-count files moved to the spine's north end
+place-5,sargasso_mje,place,0.034,0.000,,0,,8672,37579,RTL with wb_ready and jr_tready registered; routed bank views
+cts-1,sargasso_mje,cts,,,,,,,,trunk with two repeaters: north taps 56 ps after their goal; stopped
+cts-2,sargasso_mje,cts,,,,,,,,trunk with one repeater: north taps 34 ps late; stopped
+cts-3,sargasso_mje,cts,,,,,,,,delay ahead of the clock gates' root only; 5499 hold buffers; replaced
+cts-4,sargasso_mje,cts,0.010,0.000,0.005,,,9037,41680,one register root at the pin; taps 145 and 159 ps against 150
+grt-1,sargasso_mje,grt,0.005,0.000,0.005,0,,9080,42234,31.5% of tracks; 19 slew misses of up to 15 ps on scan_en
+cts-1,mje_bank,cts,0.035,0.000,0.009,,,6072,24041,SRAM clocks on the register tree; 719 hold buffers; placement parasitics
+grt-1,mje_bank,grt,0.009,0.000,0.010,0,,6074,24075,repair on global-route parasitics; 34 hold buffers
+route-1,mje_bank,route,-0.018,-0.245,0.006,,2,6074,24075,extracted with sign-off's rules; 2 M4 markers at the abutted SRAMs
+eco-1,mje_bank,eco,-0.004,-0.015,0.008,,2,6078,24126,sign-off figures; repaired to zero; 2 resized and 51 hold buffers
+eco-2,mje_bank,eco,0.017,0.000,0.010,,2,,,repaired to 20 ps; 9 resized and 51 hold buffers; in-flow extraction; sign-off slack passes
+trial-gap,mje_bank,route,0.010,0.000,0.010,0,0,6111,24575,scratch floorplan with 0.27 um between stacked SRAMs; grt figures; route clean
