@@ -331,3 +331,23 @@ runs/mje_bank_route.png: $(BANK)/final.gds flow/lib/route_image.py
 	klayout -b -r flow/lib/route_image.py -rd gds=$(BANK)/final.gds -rd out=$@
 
 mje_bank-route-image: runs/mje_bank_route.png
+
+# hand-off views of both levels, copied together from the routed databases
+HANDOFF := $(BUILD_DIR)/handoff
+
+.PHONY: handoff signoff
+
+handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
+	mkdir -p $(HANDOFF)/mje_bank $(HANDOFF)/sargasso_mje
+	cp $(BANK)/final.gds $(HANDOFF)/mje_bank/mje_bank.gds
+	cp $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(BANK)/mje_bank.sdc $(HANDOFF)/mje_bank/
+	cp $(TOP)/final.gds $(HANDOFF)/sargasso_mje/sargasso_mje.gds
+	cp $(TOP)/final.v $(HANDOFF)/sargasso_mje/sargasso_mje.v
+	cp $(TOP_VIEWS) $(TOP_SPEF) $(HANDOFF)/sargasso_mje/
+	cp constraints/sargasso_mje.func.sdc constraints/sargasso_mje.shift.sdc $(HANDOFF)/sargasso_mje/
+
+# every level to GDS, the sign-off command on each, then the project's own checks
+signoff: handoff
+	signoff run signoff/mje_bank.toml --out $(BUILD_DIR)/signoff/mje_bank
+	signoff run signoff/sargasso_mje.toml --out $(BUILD_DIR)/signoff/sargasso_mje
+	$(MAKE) xcheck scan-flush flat-timing

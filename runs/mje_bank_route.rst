@@ -118,11 +118,15 @@ Its other figures: hold +8.0 ps at FF, 0 DRC markers beyond the stock ones (11,4
 0.29% against the bank's 1.0%, 25.5 mW on the workload, a mean clock latency of 205 ps at SS with
 31 ps of skew and 15 ps of port skew, utilisation 58.2% of the core.
 
-On the second ECO database the same groups pass but for ``routing``, and the whole run
-(``signoff run signoff/mje_bank.toml -j 4 --out build/mje_bank/signoff``) had passed lock, design,
-size, structure, placement, grid, equivalence, crossings, lvs, power, IR drop and coverage after
-50 minutes, with routing open on the listed markers. Bench, mutants and the gate-level runs were
-still running when this record was written.
+The whole run on the second ECO database (``signoff run signoff/mje_bank.toml -j 4 --out
+build/mje_bank/signoff``, 56 minutes, the function group most of it) ended::
+
+    SIGNOFF FAIL mje_bank (not signed off): 25 passed; failed: mutants, record; open: routing
+
+Bench, gate-level simulation (22 of 22), equivalence, LVS, DRC, IR drop and every timing check
+passed. Setup is +17.4 ps at SS and hold +8.0 ps at FF. Mutants caught 23 of 30 (76.7%, 85%
+needed), with survivors in the poison search, the SEC-DED flip and the lookup forward, and record
+has no row for the bank yet. Both are listed in signoff/pending with the routing markers.
 
 Not checked
 -----------

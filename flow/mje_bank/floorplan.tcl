@@ -38,9 +38,12 @@ set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] ge
 set column_bottom [expr {round(($die_height - 2 * $sram_height) / 2 / 2.16) * 2.16}]
 set west_x $core_margin
 set east_x [expr {round(($core_margin + $sram_width + $read_strip_width) / $site_width) * $site_width}]
+# The upper SRAM of a column stands one row above the lower one. Abutted, its rd_out[0] pin lies 48 nm
+# from the lower SRAM's M4 obstruction, which needs 72 nm, and no route can clear that.
+set sram_gap 0.27
 foreach name $srams column {west west east east} row {0 1 0 1} {
   set x [expr {$column eq "west" ? $west_x : $east_x}]
-  set y [expr {$column_bottom + $row * $sram_height}]
+  set y [expr {$column_bottom + $row * ($sram_height + $sram_gap)}]
   set orientation [expr {$column eq "west" ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
