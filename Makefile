@@ -50,6 +50,10 @@ define hash_inputs
 endef
 
 RTL_FILES = $(wildcard $(RTL_DIR)/*.sv)
+# The bank's hash covers only the files that it elaborates, so a change in the spine leaves it alone.
+RTL_FILES_mje_bank = $(addprefix $(RTL_DIR)/,mje_pkg.sv mje_clock_gate.sv mje_secded_encode.sv mje_secded_decode.sv \
+	mje_sram_256x64.sv) $(wildcard $(RTL_DIR)/mje_bank*.sv)
+RTL_FILES_sargasso_mje = $(RTL_FILES)
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 space := $(subst ,, )
 comma := ,
@@ -57,7 +61,7 @@ FLOW_LIB = flow/lib/platform.tcl flow/lib/common.tcl
 sdc_file = constraints/$(1).func.sdc
 
 define level_rules
-$(BUILD_DIR)/$(1)/synth.sum: $(RTL_FILES) flow/lib/synth.tcl flow/lib/clock_gate.v flow/lib/platform.tcl flow/$(1)/setup.tcl FORCE
+$(BUILD_DIR)/$(1)/synth.sum: $(RTL_FILES_$(1)) flow/lib/synth.tcl flow/lib/clock_gate.v flow/lib/platform.tcl flow/$(1)/setup.tcl FORCE
 	$$(hash_inputs)
 
 $(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.sum | $(LIB_FILES)
