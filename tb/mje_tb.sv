@@ -19,7 +19,7 @@ module mje_tb;
   // cycles after rst_n falls in which the pipelined reset tree may still let the engine run
   localparam int RESET_ENTRY_CYCLES = 8;
 
-  localparam int WATCHDOG_CYCLES = 150000;
+  localparam int WATCHDOG_CYCLES = 400000;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -1494,6 +1494,80 @@ module mje_tb;
     end
   endtask
 
+  // lookups into bank 0 on three cycles of five take the slots of one port's updates to two sets,
+  // so way selects run ahead of their writes and wait in the write buffer
+  task automatic write_buffer_stream(input int port);
+    logic [31:0] pool[12];
+    logic [31:0] page;
+    int waited;
+    for (int index = 0; index < 12; index++) begin
+      pool[index] = page_in_set(0, 236 + 2 * port + index % 2, 900 + 20 * port + index);
+    end
+    for (int index = 0; index < 240; index++) begin
+      push_update(port, pool[$urandom_range(11)], random_op());
+    end
+    waited = 0;
+    while (port_queue[port].size() > 0 && waited < 20000) begin
+      if ($urandom_range(99) < 60) begin
+        page = ($urandom_range(3) != 0) ? pool[$urandom_range(11)] : page_in_set(0, $urandom_range(255), 900 + $urandom_range(40));
+        lookup_queue.push_back(page);
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    wait_ports_empty();
+    wait_cycles(60);
+    note($sformatf("write buffer stream on port %0d took %0d cycles", port, waited));
+  endtask
+
+  // lookups of bank 0 on every cycle hold updates of a few pages from both ports in the bank
+  // queues and the top's buffers. a set takes at most four pages, so an updated page stays cached.
+  task automatic queue_forwarding();
+    logic [31:0] hot[3];
+    logic [31:0] others[8];
+    logic [31:0] page;
+    int stalled;
+    int port;
+    for (int index = 0; index < 3; index++) begin
+      hot[index] = page_in_set(0, 240 + index / 2, 11 + index);
+    end
+    for (int index = 0; index < 8; index++) begin
+      others[index] = page_in_set(0, (index < 4) ? 240 + index / 2 : 238 + index, 21 + index);
+    end
+    stalled = 0;
+    for (int block = 0; block < 6; block++) begin
+      for (int step = 0; step < 70; step++) begin
+        if (step < 40 && $urandom_range(2) != 0) begin
+          port = $urandom_range(1);
+          page = ($urandom_range(3) != 0) ? hot[$urandom_range(2)] : others[$urandom_range(7)];
+          push_update(port, page, 2'($urandom_range(1)));
+        end
+        page = (step % 2 == 0) ? hot[$urandom_range(2)] : (($urandom_range(1) == 0) ? hot[$urandom_range(2)] : others[$urandom_range(7)]);
+        lookup_queue.push_back(page);
+        wait_cycles(1);
+        if ((hu_valid && !hu_ready) || (gu_valid && !gu_ready)) begin
+          stalled++;
+        end
+      end
+      for (int step = 0; step < 60; step++) begin
+        if (step % 2 == 0) begin
+          lookup_queue.push_back(hot[$urandom_range(2)]);
+        end
+        wait_cycles(1);
+      end
+    end
+    wait_ports_empty();
+    wait_cycles(40);
+    lookups_of(hot[0], 1);
+    lookups_of(hot[1], 1);
+    lookups_of(hot[2], 1);
+    wait_cycles(40);
+    note($sformatf("queue forwarding: %0d stalled cycles at the update ports", stalled));
+    if (stalled == 0) begin
+      report_error("queue forwarding never held an update at the top");
+    end
+  endtask
+
   task automatic test_order();
     logic [31:0] page;
     logic [31:0] other;
@@ -1614,6 +1688,11 @@ module mje_tb;
       port_marked_id[0] = -1;
       wait_cycles(40);
     end
+
+    // write buffer and queue forwarding in bank 0
+    write_buffer_stream(0);
+    write_buffer_stream(1);
+    queue_forwarding();
     final_check();
   endtask
 
@@ -2177,12 +2256,179 @@ module mje_tb;
     wait_cycles(40);
   endtask
 
+  // way of a page in the cache model, or -1
+  function automatic int model_way(input logic [31:0] page);
+    int index;
+    index = hash_page(page) & 32'h3FF;
+    for (int way = 0; way < 4; way++) begin
+      if (cache_valid[index][way] && accepted_lpn[cache_id[index][way]] == page) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  // single-bit errors on every codeword bit of every way, in bank 0 and one other bank at a time,
+  // with new full sets for each bit
+  task automatic ecc_bit_sweep();
+    logic [31:0] page;
+    logic [31:0] way_page[4][4];
+    logic [63:0] mask;
+    int banks[2];
+    int corrected_before;
+    int set;
+    int way;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        set = 130 + (bit_index + 16 * bank) % 64;
+        for (int slot = 0; slot < 4; slot++) begin
+          push_update(0, page_in_set(bank, set, 6000 + 4 * bit_index + slot), 2'd0);
+        end
+      end
+      wait_ports_empty();
+      wait_cycles(30);
+      for (int bank = 0; bank < 4; bank++) begin
+        set = 130 + (bit_index + 16 * bank) % 64;
+        for (int slot = 0; slot < 4; slot++) begin
+          page = page_in_set(bank, set, 6000 + 4 * bit_index + slot);
+          way = model_way(page);
+          if (way < 0) begin
+            report_error($sformatf("bit sweep: page %08h of bank %0d set %0d is not cached in the model", page, bank, set));
+            way = slot;
+          end
+          way_page[bank][way] = page;
+        end
+      end
+
+      mask = 64'h1 << bit_index;
+      if (bit_index <= 32) begin
+        apb_write(REG_INJECT_MASK_LO, mask[31:0]);
+      end
+      if (bit_index == 0 || bit_index >= 32) begin
+        apb_write(REG_INJECT_MASK_HI, mask[63:32]);
+      end
+      corrected_before = expect_corrected;
+      for (way = 0; way < 4; way++) begin
+        banks = '{0, 1 + (4 * bit_index + way) % 3};
+        foreach (banks[i]) begin
+          apb_write(REG_INJECT_CTRL, 32'(banks[i] << 4) | 32'h1);
+          push_update(0, way_page[banks[i]][way], 2'($urandom_range(1)));
+        end
+        wait_ports_empty();
+        wait_cycles(20);
+        foreach (banks[i]) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            lookup_queue.push_back(way_page[banks[i]][slot]);
+          end
+        end
+        wait_cycles(12);
+        foreach (banks[i]) begin
+          push_update(0, way_page[banks[i]][way], 2'd0);
+        end
+        wait_ports_empty();
+        wait_cycles(20);
+      end
+      if (expect_corrected != corrected_before + 8) begin
+        report_error($sformatf("bit sweep: bench model counts %0d corrected reads for bit %0d, expected 8",
+                               expect_corrected - corrected_before, bit_index));
+      end
+      read_counter(REG_ECC_CORRECTED, expect_corrected, $sformatf("ECC_CORRECTED after bit %0d", bit_index));
+    end
+    read_counter(REG_ECC_UNCORRECTABLE, expect_uncorrectable, "ECC_UNCORRECTABLE after the bit sweep");
+    read_counter(REG_EVICTIONS, 0, "EVICTIONS after the bit sweep");
+    note($sformatf("bit sweep: %0d corrected update reads", expect_corrected));
+  endtask
+
+  // double-bit errors at several bit pairs in full sets of bank 0, each poisoning its set
+  task automatic ecc_double_pairs();
+    int pairs[8][2] = '{'{0, 1}, '{1, 2}, '{31, 32}, '{56, 57}, '{57, 58}, '{62, 63}, '{0, 63}, '{20, 45}};
+    logic [31:0] way_page[4];
+    logic [31:0] page;
+    logic [63:0] mask;
+    int set;
+    int way;
+    for (int index = 0; index < 8; index++) begin
+      set = 130 + index * 8;
+      for (int slot = 0; slot < 4; slot++) begin
+        way_page[slot] = '0;
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        page = page_in_set(0, set, 6000 + 4 * ((set - 130) % 64) + slot);
+        way = model_way(page);
+        if (way < 0) begin
+          report_error($sformatf("double pairs: page %08h of bank 0 set %0d is not cached in the model", page, set));
+          way = slot;
+        end
+        way_page[way] = page;
+      end
+      mask = (64'h1 << pairs[index][0]) | (64'h1 << pairs[index][1]);
+      way = index % 4;
+      arm_injection(0, mask, set);
+      apply_update(way_page[way], 2'd1);
+      for (int slot = 0; slot < 4; slot++) begin
+        lookup_queue.push_back(way_page[slot]);
+      end
+      wait_cycles(20);
+      apply_update(way_page[way], 2'd0);
+      read_counter(REG_ECC_UNCORRECTABLE, expect_uncorrectable, $sformatf("ECC_UNCORRECTABLE after bits %0d and %0d",
+                                                                          pairs[index][0], pairs[index][1]));
+      error_required[set * 4] = 1'b1;
+      expect_poison(1'b1, 0, set, 4'b0001);
+      for (int slot = 0; slot < 4; slot++) begin
+        lookup_queue.push_back(way_page[slot]);
+      end
+      wait_cycles(20);
+      clear_poison(0, set);
+      expect_poison(1'b0, 0, 0, 4'b0000);
+    end
+    read_counter(REG_ECC_CORRECTED, expect_corrected, "ECC_CORRECTED after the double pairs");
+    note("double-bit pairs done");
+  endtask
+
+  // every set of bank 0 poisoned alone, so each node of the lowest-set search sees each half alone.
+  // the arm and the injected write of a set overlap the clear of the set before.
+  task automatic poison_each_set();
+    logic [31:0] value;
+    logic [31:0] page;
+    apb_write(REG_INJECT_MASK_LO, 32'h0000_0300);
+    apb_write(REG_INJECT_MASK_HI, 32'h0000_0000);
+    for (int set = 0; set < 256; set++) begin
+      page = page_in_set(0, set, 7000 + set);
+      error_allowed[set * 4] = 1'b1;
+      apb_write(REG_INJECT_CTRL, 32'h1);
+      push_update(0, page, 2'd0);
+      if (set > 0) begin
+        apb_write(REG_POISON_CLEAR, 32'(set - 1));
+      end else begin
+        wait_cycles(40);
+      end
+      wait_ports_empty();
+      wait_cycles(20);
+      push_update(0, page, 2'd0);
+      wait_ports_empty();
+      wait_cycles(20);
+      apb_read(REG_POISON, value);
+      if (value !== (32'h8000_0000 | 32'(set))) begin
+        report_error($sformatf("POISON %08h with only bank 0 set %0d poisoned", value, set));
+      end
+    end
+    apb_write(REG_POISON_CLEAR, 32'd255);
+    expect_poison(1'b0, 0, 0, 4'b0000);
+    read_counter(REG_ECC_UNCORRECTABLE, expect_uncorrectable, "ECC_UNCORRECTABLE after the set walk");
+    note($sformatf("set walk: %0d uncorrectable update reads in all", expect_uncorrectable));
+    wait_cycles(30);
+    for (int set = 0; set < 256; set++) begin
+      error_allowed[set * 4] = 1'b0;
+    end
+  endtask
+
   task automatic test_ecc();
     logic [31:0] pages[4];
     logic [63:0] single_masks[4];
     logic [63:0] double_masks[4];
     int bank;
     int set;
+    int corrected_base;
     bank = 1;
     set = 8'h42;
     single_masks = '{64'h1 << 0, 64'h1 << 40, 64'h1 << 56, 64'h1 << 63};
@@ -2191,6 +2437,8 @@ module mje_tb;
     for (int way = 0; way < 4; way++) begin
       pages[way] = page_in_set(bank, set, 100 + way);
     end
+    ecc_bit_sweep();
+    corrected_base = expect_corrected;
 
     // single-bit errors, one per way, each corrected once by the next update of that way
     for (int way = 0; way < 4; way++) begin
@@ -2203,8 +2451,8 @@ module mje_tb;
       end
       wait_cycles(30);
       apply_update(pages[way], 2'd0);
-      if (expect_corrected != way + 1) begin
-        report_error($sformatf("bench model counts %0d corrected reads, expected %0d", expect_corrected, way + 1));
+      if (expect_corrected != corrected_base + way + 1) begin
+        report_error($sformatf("bench model counts %0d corrected reads, expected %0d", expect_corrected - corrected_base, way + 1));
       end
       read_counter(REG_ECC_CORRECTED, expect_corrected, "ECC_CORRECTED");
       read_counter(REG_ECC_UNCORRECTABLE, 0, "ECC_UNCORRECTABLE");
@@ -2264,7 +2512,9 @@ module mje_tb;
     clear_poison(2, 90);
     expect_poison(1'b0, 0, 0, 4'b0000);
     read_counter(REG_ECC_UNCORRECTABLE, expect_uncorrectable, "ECC_UNCORRECTABLE");
+    ecc_double_pairs();
     poison_walk();
+    poison_each_set();
     final_check();
   endtask
 

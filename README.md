@@ -9,41 +9,57 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 
 ![Top level after placement](runs/sargasso_mje_place.png)
 
-**State: not signed off.** Both levels are placed; clock trees, routing and the whole sign-off run
-are in progress. The specification is [doc/specification.rst](doc/specification.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst).
+**State: not signed off.** The bank partition is routed to GDS and passes every check of a whole
+`signoff run` except two M4 spacing markers at abutted SRAMs, which a floorplan change (committed,
+not yet rebuilt) removes. The top is placed with its clock tree and global route; its detailed
+route did not finish in this pass. The specification is [doc/specification.rst](doc/specification.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Targets and results
 
-| target (specification) | measured | run, commit |
+Figures on the routed bank come from its sign-off runs on the database of run eco-2 (flow of
+commit e15f4f9, recorded in `runs/signoff.csv`); the others name their run in `runs/runs.csv`.
+
+| target (specification) | measured | run |
 |---|---|---|
-| update rate, both ports full, random pages: at least 1,600 per 1,000 cycles | 1,786 | bench `+test=rate`, RTL, b179d38 |
-| lookup request to reply, farthest bank: at most 11 cycles | 11 on every bank | bench `+test=latency`, RTL, b179d38 |
-| `clk` 850 MHz (1.176 ns) at SS, setup | bank +0.087 ns, top +0.002 ns, placed with ideal clocks | place-3 and place-4, 333c0a8 |
-| hold at FF | not measured yet | |
-| cells: bank about 24,000, top about 16,000 | bank 24,878, top 38,529 (first synthesis 25,872 and 38,664) | synth-3, 333c0a8 |
+| update rate, both ports full, random pages: at least 1,600 per 1,000 cycles | 1,761 (sign-off's seed), 1,786 (the bench's own) | bench `+test=rate`, RTL of f4666d9 |
+| lookup request to reply, farthest bank: at most 11 cycles | 11 on every bank, RTL; bank netlist in gate-level runs | bench `+test=latency` |
+| `clk` 850 MHz (1.176 ns) at SS, setup | bank +0.017 ns routed; top +0.005 ns at global route | bank eco-2; top grt-1 |
+| hold at FF | bank +0.008 ns routed; top +0.005 ns at global route | bank eco-2; top grt-1 |
+| cells: bank about 24,000, top about 16,000 | bank 24,874 synthesised (23,934 at depth 7); top 37,579 placed | synth-3, place-5, `runs/synthesis.rst` |
 | SRAMs: 20 | 20 (16 in the banks, 4 at the top) | synth-3 |
-| partition 1.2 tall to 1 wide at 56% | 95.90 x 114.48 um, 56.8% of the core | place-3 |
+| partition 1.2 tall to 1 wide at 56% | 95.90 x 114.48 um, 56.8% placed, 58.2% routed | place-3, eco-2 |
 | channels between partitions: at most 10 um | 5.4 um | place-4 |
 | SLVT at most 32% of cells | bank 0.0%, top 0.2% after placement | place-3, `make checks` |
-| static IR drop: bank 1.0%, top 2.0% of the supply | not run yet | |
-| coverage: 90% of lines and branches | 99.3% of lines, 98.9% of branches | `signoff --only coverage`, 0cbf950 |
-| mutants: 26 of 30 and 14 of 20 | not yet judged | |
+| static IR drop: bank 1.0%, top 2.0% of the supply | bank 0.29% at 25.5 mW; top not run | bank eco-2 |
+| clock skew and latency at the bank's registers | 31 ps skew, 205 ps mean latency, 15 ps port skew | bank eco-2 |
+| coverage: 90% of lines and branches | 99.3% of lines, 98.9% of branches | `signoff --only coverage`, b179d38 |
+| mutants: 26 of 30 and 14 of 20 | top 28 and 18; bank passes both draws | `signoff --only mutants`, tb of this commit |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model with its tests and
-two Murphi models of the ordering rules (`make model`, outside CI); the full-size RTL; the bench
-(eleven runs, all passing); the four-state reset check; constraints for `func` and `shift` at both
-levels; the flow through placement at both levels with placed setup within the target.
+Closed: the specification, interface and review table; the reference model with its tests and two
+Murphi models of the ordering rules (`make model`, outside CI); the full-size RTL; the bench
+(eleven runs, all passing, with the model's committed cases); coverage and mutants at both levels;
+the four-state reset check; constraints for `func` and `shift` at both levels; the flow through
+placement at both levels; the bank through routing, ECO, GDS and its hand-off views, where a whole
+sign-off run passed every check but routing (gate-level simulation, equivalence, crossings,
+timing in both modes at every corner, IR drop, DRC and LVS included).
 
-Open: clock trees, routing, GDS and the hand-off views; a whole `signoff run` at both levels; flat
-timing across the levels; scan flush on the final netlists; the mutants check; IR drop. Every
-known miss is a row in `signoff/pending` or `tb/pending`.
+Open, each with a row in `signoff/pending`:
 
-The top's own logic is 2.4 times its planned size. Most of it is the writeback search over the
+- the bank's layout is to be rebuilt with its SRAMs one row apart, which clears the two routing
+  markers (a trial routed clean);
+- the top's detailed route, fill, ECO, GDS and whole sign-off run; its detailed route stood at
+  2,267 markers after three passes when the run ended with its session;
+- flat timing across both levels, the scan flush on the flow's scan netlists, and the lookup
+  bound on the final netlists of both levels;
+- `MJE_QUEUE_DEPTH` is 8; depth 7 comes nearest the planned 24,000 bank cells (23,934) at 1,769
+  updates per 1,000 cycles, see `runs/synthesis.rst`.
+
+The top's own logic is 2.3 times its planned size. Most of it is the writeback search over the
 1,024 pending bits (9,300 cells), the journal packer (5,200) and the eviction merge with its
-buffers (5,300); the function is as planned, so nothing was cut or padded.
+buffers (5,300). The function is as planned, so nothing was cut or padded.
 
 ## Building and testing
 
@@ -63,7 +79,9 @@ checks, and `signoff run --early` on the placed bank and the synthesised top.
 Other targets: `make place` (both levels through placement), `make mje_bank-<stage>` and
 `make sargasso_mje-<stage>` for one stage, `make checks` (utilisation, SLVT share, floorplan
 targets), `make model` (Murphi models), `make xcheck`, `make scan-flush`, `make flat-timing`.
-`build/` is best a link to a folder outside the checkout.
+`make handoff` collects both levels' views (GDS, LEF, Liberty, netlist, SPEF, SDC) under
+`build/handoff/`, and `make signoff` builds every level, runs the sign-off command on each and then
+the project's own checks; it takes hours. `build/` is best a link to a folder outside the checkout.
 
 ## Repository
 
