@@ -619,7 +619,11 @@ estimate. The largest flop groups follow from the widths.
      - 264
      - top
 
-``MJE_QUEUE_DEPTH`` in ``mje_pkg`` moves the size most. It is planned at 8, may
-lie between 4 and 16, and is fixed at the first synthesis. The throughput
-budget needs at least 6. Each step of depth adds two entries of 64 bits and a
-stamp to each bank. The first synthesis counts are in the run records.
+``MJE_QUEUE_DEPTH`` in ``mje_pkg`` moves the size most. It was planned at 8
+and may lie between 4 and 16, and the throughput budget needs at least 6. Each
+step of depth adds two entries of 64 bits and a stamp to each bank. Synthesis
+of the bank at depths 6, 7, 8 and 9 gave 22,772, 23,934, 24,878 and 26,078
+cells, and the bench's rate run gave 1,702, 1,769 and 1,786 updates per 1,000
+cycles at depths 6, 7 and 8 (run record of the first synthesis). Depth 7
+comes nearest the planned 24,000 cells. The layouts recorded so far were built
+at depth 8, and the change to 7 goes with the next pass through the flow.
