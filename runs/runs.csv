@@ -25,3 +25,4 @@ eco-1,mje_bank,eco,-0.004,-0.015,0.008,,2,6078,24126,sign-off figures; repaired 
 eco-2,mje_bank,eco,0.017,0.000,0.010,,2,,,repaired to 20 ps; 9 resized and 51 hold buffers; in-flow extraction; sign-off slack passes
 trial-gap,mje_bank,route,0.010,0.000,0.010,0,0,6111,24575,scratch floorplan with 0.27 um between stacked SRAMs; grt figures; route clean
 route-1,sargasso_mje,route,,,,,2267,,,detailed route ended with its session after three passes (17307, 2839, 2267 markers); no final database
+place-d7,mje_bank,place,0.101,0.000,,0,,5898,22038,scratch copy at depth 7 with the SRAM gap (flow of 4ba42f0); not kept in build/
