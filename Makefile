@@ -73,7 +73,7 @@ $(BUILD_DIR)/$(1)/floorplan.sum: $(BUILD_DIR)/$(1)/synth.v $(call sdc_file,$(1))
 	$$(hash_inputs)
 
 $(BUILD_DIR)/$(1)/floorplan.odb: $(BUILD_DIR)/$(1)/floorplan.sum | $(LIB_FILES)
-	LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(call sdc_file,$(1)) \
+	$(5) LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(call sdc_file,$(1)) \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/$(1)/logs/floorplan.log flow/lib/floorplan.tcl
 
 $(BUILD_DIR)/$(1)/place.sum: $(BUILD_DIR)/$(1)/floorplan.odb $(call sdc_file,$(1)) $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl \
@@ -81,7 +81,7 @@ $(BUILD_DIR)/$(1)/place.sum: $(BUILD_DIR)/$(1)/floorplan.odb $(call sdc_file,$(1
 	$$(hash_inputs)
 
 $(BUILD_DIR)/$(1)/place.odb: $(BUILD_DIR)/$(1)/place.sum
-	LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(call sdc_file,$(1)) \
+	$(5) LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(call sdc_file,$(1)) \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/$(1)/logs/place.log flow/lib/place.tcl
 
 # reports and the flow's own checks, in a fresh session on the saved database
@@ -89,7 +89,7 @@ $(BUILD_DIR)/$(1)/place_report.sum: $(BUILD_DIR)/$(1)/place.odb $(call sdc_file,
 	$$(hash_inputs)
 
 $(BUILD_DIR)/$(1)/reports/place_metrics.txt: $(BUILD_DIR)/$(1)/place_report.sum
-	LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(call sdc_file,$(1)) STAGE=place \
+	$(5) LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(call sdc_file,$(1)) STAGE=place \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/$(1)/logs/place_report.log flow/lib/report.tcl
 
 $(1)-synth: $(BUILD_DIR)/$(1)/synth.v
@@ -108,13 +108,19 @@ $(1)-checks: $(BUILD_DIR)/$(1)/place.odb
 		$$(addprefix --lef ,$$(CELL_LEFS) $(4))
 endef
 
-# the bank's abstract and timing views feed the top's floorplan and placement
+# The bank's routed views feed the top's ECO, GDS and sign-off. The top is floorplanned, placed, clocked
+# and routed on the early set, written from the bank's clock-tree database, so that both levels run side
+# by side; its abstract is the routed bank's, which the top's ECO stage checks.
 BANK_VIEWS := $(BUILD_DIR)/mje_bank/mje_bank.lef \
 	$(foreach corner,slow fast typical,$(BUILD_DIR)/mje_bank/mje_bank_$(corner).lib)
+EARLY_VIEW_ROOT := $(BUILD_DIR)/early
+BANK_EARLY_VIEWS := $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef \
+	$(foreach corner,slow fast typical,$(EARLY_VIEW_ROOT)/mje_bank/mje_bank_$(corner).lib)
+EARLY_ENV := BLOCK_VIEW_ROOT=$(EARLY_VIEW_ROOT)
 
-$(eval $(call level_rules,mje_bank,,,$(PLATFORM_DIR)/lef/fakeram_256x64.lef))
-$(eval $(call level_rules,sargasso_mje,$(BANK_VIEWS),$(BANK_VIEWS),$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD_DIR)/mje_bank/mje_bank.lef))
+$(eval $(call level_rules,mje_bank,,,$(PLATFORM_DIR)/lef/fakeram_256x64.lef,))
+$(eval $(call level_rules,sargasso_mje,$(BANK_EARLY_VIEWS),$(BANK_EARLY_VIEWS),$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef,$(EARLY_ENV)))
 
 synth: mje_bank-synth sargasso_mje-synth
 floorplan: mje_bank-floorplan sargasso_mje-floorplan
@@ -157,7 +163,7 @@ BANK_FLOW_LIB := $(FLOW_LIB) flow/lib/timing.tcl flow/mje_bank/setup.tcl $(BANK_
 BANK_STAGES := cts grt route fill eco final
 BANK_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: $(addprefix mje_bank-,$(BANK_STAGES) route-image)
+.PHONY: $(addprefix mje_bank-,$(BANK_STAGES) route-image early)
 
 $(BANK)/cts.sum: $(BANK)/place.odb $(BANK_FLOW_LIB) flow/lib/cts.tcl flow/mje_bank/clock.tcl FORCE
 	$(hash_inputs)
@@ -222,10 +228,12 @@ mje_bank-final: $(BANK)/final.gds $(BANK)/final.v
 
 # top level: clock tree and trunk, routing, ECO, GDS and hand-off views
 TOP := $(BUILD_DIR)/sargasso_mje
-TOP_THREADS ?= 5
+TOP_THREADS ?= 8
 TOP_SDC := $(call sdc_file,sargasso_mje)
 TOP_RUN = LEVEL=sargasso_mje BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
 	$(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+TOP_RUN_EARLY = $(EARLY_ENV) $(TOP_RUN)
+TOP_FLOW_LIB_EARLY := $(FLOW_LIB) flow/lib/timing.tcl flow/sargasso_mje/setup.tcl $(TOP_SDC) $(BANK_EARLY_VIEWS)
 TOP_FLOW_LIB := $(FLOW_LIB) flow/lib/timing.tcl flow/sargasso_mje/setup.tcl $(TOP_SDC) $(BANK_VIEWS)
 TOP_STAGES := cts grt route fill eco final views
 TOP_CORNERS := slow fast typical
@@ -233,29 +241,29 @@ TOP_CORNERS := slow fast typical
 .PHONY: $(addprefix sargasso_mje-,$(TOP_STAGES) route-image)
 
 # The trunk's taps are delayed by the partition's insertion delay, which its slow view gives.
-$(TOP)/cts.sum: $(TOP)/place.odb $(TOP_FLOW_LIB) flow/lib/cts.tcl flow/lib/scan.tcl flow/sargasso_mje/clock.tcl FORCE
+$(TOP)/cts.sum: $(TOP)/place.odb $(TOP_FLOW_LIB_EARLY) flow/lib/cts.tcl flow/lib/scan.tcl flow/sargasso_mje/clock.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
-	$(TOP_RUN) -log $(TOP)/logs/cts.log flow/lib/cts.tcl
+	$(TOP_RUN_EARLY) -log $(TOP)/logs/cts.log flow/lib/cts.tcl
 
-$(TOP)/grt.sum: $(TOP)/cts.odb $(TOP_FLOW_LIB) flow/lib/global_route.tcl FORCE
+$(TOP)/grt.sum: $(TOP)/cts.odb $(TOP_FLOW_LIB_EARLY) flow/lib/global_route.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/grt.odb: $(TOP)/grt.sum
-	$(TOP_RUN) -log $(TOP)/logs/grt.log flow/lib/global_route.tcl
+	$(TOP_RUN_EARLY) -log $(TOP)/logs/grt.log flow/lib/global_route.tcl
 
-$(TOP)/route.sum: $(TOP)/grt.odb $(TOP_FLOW_LIB) flow/lib/route.tcl FORCE
+$(TOP)/route.sum: $(TOP)/grt.odb $(TOP_FLOW_LIB_EARLY) flow/lib/route.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/route.odb: $(TOP)/route.sum
-	$(TOP_RUN) -log $(TOP)/logs/route.log flow/lib/route.tcl
+	$(TOP_RUN_EARLY) -log $(TOP)/logs/route.log flow/lib/route.tcl
 
-$(TOP)/fill.sum: $(TOP)/route.odb $(TOP_FLOW_LIB) flow/lib/fill.tcl FORCE
+$(TOP)/fill.sum: $(TOP)/route.odb $(TOP_FLOW_LIB_EARLY) flow/lib/fill.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/fill.odb: $(TOP)/fill.sum
-	$(TOP_RUN) -log $(TOP)/logs/fill.log flow/lib/fill.tcl
+	$(TOP_RUN_EARLY) -log $(TOP)/logs/fill.log flow/lib/fill.tcl
 
 # The ECO reads parasitics extracted from the filled database, or sign-off's own files when
 # TOP_ECO_PARASITICS names its parasitics folder.
@@ -265,12 +273,14 @@ TOP_ECO_SPEF := $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef
 $(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef &: $(TOP)/fill.odb flow/lib/extract.tcl
 	@mkdir -p $(@D)
 	SOURCE_DB=$(TOP)/fill.odb SPEF_FILES="$(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef" \
-		$(TOP_RUN) -log $(TOP)/logs/eco_extract.log flow/lib/extract.tcl
+		$(TOP_RUN_EARLY) -log $(TOP)/logs/eco_extract.log flow/lib/extract.tcl
 
 $(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/sargasso_mje/eco.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/final.odb: $(TOP)/eco.sum
+	cmp $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef $(BANK)/mje_bank.lef || \
+		(echo "the routed bank's abstract differs from the early one: route the top again"; exit 1)
 	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
 
 # final DEF, netlist, parasitics by corner and stream
@@ -328,6 +338,15 @@ $(BANK_VIEWS) $(BANK)/mje_bank.v &: $(BANK)/abstract.sum
 		CORNERS=$$corner LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(BANK)/mje_bank.sdc THREADS=$(BANK_THREADS) \
 		$(OPENROAD) -exit -no_init -threads $(BANK_THREADS) -log $(BANK)/logs/views_$$corner.log \
 		flow/lib/views.tcl || exit 1; done
+
+# the early set, from the bank's clock-tree database, one corner a session
+$(BANK_EARLY_VIEWS) &: $(BANK)/cts.odb $(BANK)/mje_bank.sdc $(FLOW_LIB) flow/lib/views.tcl
+	for corner in slow fast typical; do \
+		CORNERS=$$corner VIEW_STAGE=cts VIEW_DIR=$(EARLY_VIEW_ROOT)/mje_bank LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) \
+		SDC_FILE=$(BANK)/mje_bank.sdc THREADS=$(BANK_THREADS) $(OPENROAD) -exit -no_init -threads $(BANK_THREADS) \
+		-log $(BANK)/logs/early_views_$$corner.log flow/lib/views.tcl || exit 1; done
+
+mje_bank-early: $(BANK_EARLY_VIEWS)
 
 mje_bank-abstract: $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(BANK)/mje_bank.sdc $(BANK)/final.gds
 

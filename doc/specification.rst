@@ -315,8 +315,9 @@ takes about ten cycles from the bank's queue back to the top's counter, and in
 that time a busy bank applies about five updates (0.5 times 10). A queue
 shallower than this product runs dry while its credits are on the way back. A
 queueing model of the credit loop gives about 1.80 accepted updates a cycle at
-depth 8 and about 1.5 at depth 4, so the depth must be at least 6. Depth 8
-leaves about three entries for the random variation of the load.
+depth 8 and about 1.5 at depth 4, so the depth must be at least 6. The plan's
+depth 8 leaves about three entries for the random variation of the load; the
+set depth of 7 (see Size budget) leaves about two.
 
 The four caches hold 4,096 entries. Once they are full, almost every update of
 a random page misses and evicts, so all units behind the banks must pass the
@@ -597,8 +598,8 @@ estimate. The largest flop groups follow from the widths.
    * - Group
      - Flops
      - Level
-   * - Update queues at depth 8 (2 times 8 times 64, without stamps)
-     - 1,024
+   * - Update queues at depth 7 (2 times 7 times 64, without stamps)
+     - 896
      - each bank
    * - Pseudo-LRU state (256 times 3)
      - 768
@@ -625,5 +626,4 @@ step of depth adds two entries of 64 bits and a stamp to each bank. Synthesis
 of the bank at depths 6, 7, 8 and 9 gave 22,772, 23,934, 24,878 and 26,078
 cells, and the bench's rate run gave 1,702, 1,769 and 1,786 updates per 1,000
 cycles at depths 6, 7 and 8 (run record of the first synthesis). Depth 7
-comes nearest the planned 24,000 cells. The layouts recorded so far were built
-at depth 8, and the change to 7 goes with the next pass through the flow.
+comes nearest the planned 24,000 cells and is the value set in ``mje_pkg``.

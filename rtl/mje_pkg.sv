@@ -1,7 +1,7 @@
 package mje_pkg;
 
   // bank queue depth (accepted range 4 to 16)
-  parameter int MJE_QUEUE_DEPTH = 8;
+  parameter int MJE_QUEUE_DEPTH = 7;
 
   // eviction credits per bank, equal to the top's receive buffer depth
   parameter int MJE_EVICT_CREDITS = 4;

@@ -49,3 +49,20 @@ survivor     change                                                             
 ============ ==================================================================== ====================
 
 Better tests for survivors 3, 4, 16 and 17 are the next bench work.
+
+Queue depth 7, run fn-d7
+------------------------
+
+RTL of commit 0a1ec92 with ``MJE_QUEUE_DEPTH`` set to 7, ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 4``, both levels side by side:
+
+============== ======= ========== ============ =============== =================
+level          bench   lines      branches     mutants (all)   mutants (control)
+============== ======= ========== ============ =============== =================
+sargasso_mje   pass    99.3%      99.1%        29 of 30        17 of 20
+mje_bank       pass    100.0%     100.0%       28 of 30        20 of 20
+============== ======= ========== ============ =============== =================
+
+The rate run gave ``FIGURE updates_per_kcycle 1750`` and the latency run ``FIGURE lookup_cycles 11``.
+Both levels pass the check's bars. The survivors are: top 15 (all), 90, 95 and 105 (control); bank 4
+and 27 (all). Each needs a better test or, where no input reaches a difference, the argument why.

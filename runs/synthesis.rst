@@ -74,10 +74,12 @@ depth    bank cells   area (um2)    ``updates_per_kcycle``
 ======= ============ ============= ==========================
 6        22,772       5,554         1,702
 7        23,934       5,692         1,769
-8        24,878       5,798         1,786 (the committed depth)
+8        24,878       5,798         1,786
 9        26,078       5,946         not run
 ======= ============ ============= ==========================
 
-Depth 7 comes nearest the planned 24,000 cells and keeps the rate above 1,600. The layout of this
-session was built at depth 8, the value set before these counts existed, so the change to 7 waits
-for the next pass through the flow, which it restarts from the bank's synthesis.
+Depth 7 comes nearest the planned 24,000 cells and keeps the rate above 1,600. It is the value set in
+``mje_pkg``. The first layouts were built at depth 8, the value set before these counts existed; the
+second pass through the flow was built at depth 7 from the bank's synthesis on. With the sign-off
+command's bench seed the rate run gives 1,750 updates per 1,000 cycles at depth 7 (run fn-d7 in
+``runs/function.rst``).

@@ -15,7 +15,15 @@ FLAT_CORNERS ?= slow fast
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
 FLAT_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
 
-.PHONY: xcheck scan-flush scan-flush-bank scan-flush-top flat-timing
+# clock arrival at the registers, the bank alone and both levels together
+CLOCK_CORNERS ?= slow fast
+
+# lookup latency on the gate-level netlists
+NETSIM_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
+NETSIM_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
+NETSIM_BOUND ?= 11
+
+.PHONY: xcheck scan-flush scan-flush-bank scan-flush-top flat-timing clock-report netlist-latency
 
 xcheck:
 	python3 scripts/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck \
@@ -38,10 +46,33 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_BANK_NETLIST) \
+			TOP_SPEF=$(BUILD_DIR)/sargasso_mje/sargasso_mje_$$corner.spef \
+			BLOCK_SPEF=$(BUILD_DIR)/mje_bank/mje_bank_$$corner.spef \
 			REPORT=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.rpt \
 			$(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 \
 				|| status=1; \
 			grep '^FLAT_TIMING' $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+netlist-latency:
+	python3 scripts/netlist_sim/netlist_sim.py --top-netlist $(NETSIM_TOP_NETLIST) \
+		--bank-netlist $(NETSIM_BANK_NETLIST) --bound $(NETSIM_BOUND) --work $(CHECKS_DIR)/netlist_latency
+
+# every session runs, and the target fails if any of them failed
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@status=0; \
+	for level in mje_bank sargasso_mje; do \
+		for corner in $(CLOCK_CORNERS); do \
+			LEVEL=$$level CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_BANK_NETLIST) \
+			TOP_SPEF=$(BUILD_DIR)/sargasso_mje/sargasso_mje_$$corner.spef \
+			BLOCK_SPEF=$(BUILD_DIR)/mje_bank/mje_bank_$$corner.spef \
+			REPORT=$(CHECKS_DIR)/clock_report/$${level}_$$corner.rpt \
+			$(STA) -no_init -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/$${level}_$$corner.log 2>&1 \
+				|| status=1; \
+			grep '^CLOCK_REPORT' $(CHECKS_DIR)/clock_report/$${level}_$$corner.log || status=1; \
 		done; \
 	done; \
 	exit $$status

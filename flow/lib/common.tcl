@@ -12,6 +12,15 @@ if {[info exists ::env(CORNERS)]} {
   set corners {slow fast}
 }
 
+# A hardened block's abstract and timing views: those of its routed database, or the early set that its
+# clock-tree database gives when BLOCK_VIEW_ROOT names that set's folder.
+proc block_view_dir {block} {
+  if {[info exists ::env(BLOCK_VIEW_ROOT)] && $::env(BLOCK_VIEW_ROOT) ne ""} {
+    return $::env(BLOCK_VIEW_ROOT)/$block
+  }
+  return $::env(BUILD_DIR)/$block
+}
+
 proc read_physical_libraries {} {
   global tech_lef cell_lefs macros blocks
   read_lef $tech_lef
@@ -22,7 +31,7 @@ proc read_physical_libraries {} {
     read_lef [macro_lef $macro]
   }
   foreach block $blocks {
-    read_lef $::env(BUILD_DIR)/$block/$block.lef
+    read_lef [block_view_dir $block]/$block.lef
   }
 }
 
@@ -43,7 +52,7 @@ proc read_timing_libraries {} {
       read_liberty -corner $corner [macro_lib $macro $corner]
     }
     foreach block $blocks {
-      read_liberty -corner $corner $::env(BUILD_DIR)/$block/${block}_$corner.lib
+      read_liberty -corner $corner [block_view_dir $block]/${block}_$corner.lib
     }
   }
 }

@@ -7,8 +7,14 @@ constrain_with_tree
 set_parasitic_layers
 set_dont_use $dont_use_cells
 
-# a quarter of each layer's tracks is kept back for the detailed router
+# A quarter of each layer's tracks is kept back for the detailed router, or what the level's setup gives
+# layer by layer.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+if {[info exists grt_layer_adjustments]} {
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 

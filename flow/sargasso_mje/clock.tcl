@@ -142,7 +142,7 @@ foreach pair {{u_bank0 u_bank1} {u_bank2 u_bank3}} {
 # The partitions' registers are clocked at the tap's arrival plus the insertion delay inside the partition.
 # Each tap is delayed until that sum meets the mean arrival of the top's own registers at the slow corner.
 proc partition_insertion {corner} {
-  set handle [open $::env(BUILD_DIR)/mje_bank/mje_bank_$corner.lib]
+  set handle [open [block_view_dir mje_bank]/mje_bank_$corner.lib]
   set text [read $handle]
   close $handle
   set values {}
