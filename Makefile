@@ -275,11 +275,12 @@ $(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef &: $(TOP)/fill.odb f
 	SOURCE_DB=$(TOP)/fill.odb SPEF_FILES="$(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef" \
 		$(TOP_RUN_EARLY) -log $(TOP)/logs/eco_extract.log flow/lib/extract.tcl
 
-$(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/sargasso_mje/eco.tcl FORCE
+$(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/sargasso_mje/eco.tcl \
+		scripts/compare_abstracts.py FORCE
 	$(hash_inputs)
 
 $(TOP)/final.odb: $(TOP)/eco.sum
-	cmp $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef $(BANK)/mje_bank.lef || \
+	python3 scripts/compare_abstracts.py $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef $(BANK)/mje_bank.lef || \
 		(echo "the routed bank's abstract differs from the early one: route the top again"; exit 1)
 	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
 
