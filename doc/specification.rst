@@ -627,3 +627,39 @@ of the bank at depths 6, 7, 8 and 9 gave 22,772, 23,934, 24,878 and 26,078
 cells, and the bench's rate run gave 1,702, 1,769 and 1,786 updates per 1,000
 cycles at depths 6, 7 and 8 (run record of the first synthesis). Depth 7
 comes nearest the planned 24,000 cells and is the value set in ``mje_pkg``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 05f4bdf, the first commit with ``MJE_QUEUE_DEPTH``
+at 7. From there on an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason. The figures of the frozen RTL,
+from the flow's synthesis (``build/LEVEL/reports/synth_stat.txt``) and the
+bench with the sign-off command's seed (run fn-d7):
+
+.. list-table:: Frozen RTL
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - ``MJE_QUEUE_DEPTH``
+     - 7
+   * - ``mje_bank``: cells, area
+     - 23,934 cells (23,930 standard cells and four SRAMs), 5,692 um2
+   * - ``mje_bank``: standard-cell area, SRAM area
+     - 2,940 um2; 2,752 um2 (four ``fakeram_256x64`` of 688 um2)
+   * - ``mje_bank``: outline at 56% utilisation, 1.2 tall to 1 wide
+     - 95.04 um wide, 114.48 um tall (1.20 to 1), core 10,529 um2
+   * - ``sargasso_mje``, own logic: cells, area
+     - 37,465 cells (37,457 standard cells, four SRAMs and the four
+       bank copies), 8,136 um2, of which 4,834 um2 standard cells and
+       3,302 um2 SRAMs
+   * - Rate (``FIGURE updates_per_kcycle``)
+     - 1,750 accepted updates per 1,000 cycles
+   * - Lookup latency (``FIGURE lookup_cycles``)
+     - 11 cycles, every bank
+
+The top's own logic is 2.3 times the planned 16,000 cells (see the run
+records of the first synthesis); the function is as planned, and nothing was
+cut or padded to meet the estimate.
