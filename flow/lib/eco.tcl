@@ -60,19 +60,74 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# new wiring for every net on a changed cell
+# new wiring for every net on a changed cell, and, within eco_neighbour_um of one (the level's setup),
+# on its neighbours too: a new cell beside an old pin can leave that pin without an access point
+# (DRT-1231) while the pin's old wire stands.
 set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
+set changed_boxes {}
+proc add_inst_nets {inst} {
+  upvar changed_nets changed_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set changed_nets [$net getName] $net
     }
   }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  add_inst_nets $inst
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set neighbour_dbu 0
+if {[info exists eco_neighbour_um]} {
+  set neighbour_dbu [expr {round($eco_neighbour_um * [$block getDbUnitsPerMicron])}]
+}
+if {$neighbour_dbu > 0} {
+  # changed cells binned on a grid of 10 um, then every cell checked against the bins it touches
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach box $changed_boxes {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {($x0 - $neighbour_dbu) / $bin}]} {$bx <= ($x1 + $neighbour_dbu) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $neighbour_dbu) / $bin}]} {$by <= ($y1 + $neighbour_dbu) / $bin} {incr by} {
+        dict lappend bins "$bx $by" $box
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set near 0
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$near} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$near} {incr by} {
+        if {![dict exists $bins "$bx $by"]} {
+          continue
+        }
+        foreach other [dict get $bins "$bx $by"] {
+          lassign $other a0 b0 a1 b1
+          if {$x0 <= $a1 + $neighbour_dbu && $x1 >= $a0 - $neighbour_dbu && $y0 <= $b1 + $neighbour_dbu
+              && $y1 >= $b0 - $neighbour_dbu} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      add_inst_nets $inst
+      incr neighbours
+    }
+  }
+  puts "eco: $neighbours cells within $eco_neighbour_um um of a changed cell"
 }
 puts "eco: [dict size $changed_nets] nets rerouted"
 dict for {name net} $changed_nets {
@@ -81,7 +136,21 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set route_options [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$route_options} message]} {
+  # A pin that lost its access point stops the router. Every signal wire is then taken up and the
+  # whole design routed again on the kept guides.
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  puts "eco: $message; every signal wire is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_options
+}
 
 set fillers {}
 foreach vt $vt_tags {
