@@ -1,6 +1,70 @@
 Clock tree, routing and ECO of the bank
 =======================================
 
+Depth 7, SRAMs one row apart (second pass)
+------------------------------------------
+
+The bank was rebuilt from its synthesis at ``MJE_QUEUE_DEPTH`` = 7 with the floorplan that stands
+the stacked SRAMs of each column one row (0.27 um) apart, by ``make mje_bank-abstract
+mje_bank-final`` on the flow of commit 05f4bdf (6 threads for the clock tree and later stages, 4
+for floorplan and placement). Figures from each stage's own reports; after routing, from
+parasitics extracted by sign-off's rules.
+
+======================= =========== =========== =========== ========== ============ =========
+stage (run)              SS setup    SS TNS      FF hold     overflow   DRC markers  cells
+                         WNS (ns)    (ns)        WNS (ns)
+======================= =========== =========== =========== ========== ============ =========
+place (place-4)          +0.101      0.000       +0.010      0                       22,038
+cts (cts-2)              +0.006      0.000       +0.008                              23,105
+grt (grt-2)              +0.002      0.000       +0.009      0                       23,147
+route, extracted         +0.022      0.000       +0.005                 0            23,147
+(route-2; eco-3)
+======================= =========== =========== =========== ========== ============ =========
+
+Global routing used 20.0% of the tracks (M2 32.3%, M3 34.2%, M4 13.4%, M5 7.7%, M6 8.2%) with no
+overflow. Detailed routing ended clean after seven passes (8,075, 1,016, 797, 24, 1, 1, 0 markers),
+in 20 minutes. The ECO stage found nothing to repair on the extracted database::
+
+    eco: slow setup 22.3 ps, hold 14.9 ps
+    eco: fast setup 307.9 ps, hold 5.0 ps
+    eco: setup 22.3 ps, hold 5.0 ps, 0 slew and capacitance misses
+    eco: nothing to repair, the routed database is final
+
+Sign-off, run so-bank-1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mje_bank.toml -j 4`` on that database (72 minutes, sharing the machine with
+the top's routing) passed 26 checks and failed two: ``routing``, only because the pending row of
+the two M4 markers no longer had anything under it (the row is removed), and ``record``, because
+the bank's row in ``runs/signoff.csv`` still held the depth-8 figures. Its figures:
+
+========================== ============================================================
+item                        result
+========================== ============================================================
+setup, SS (func)            +0.022 ns, ``g_decode[3].u_decode/corrected`` to the
+                            eviction queue's clock gate enable
+hold, FF (func and shift)   +0.005 ns, input ``ij_mask[24]`` to ``inject_in_mask[24]``
+hold, SS, register to       +0.015 ns, ``c_ppn[17]`` to the write buffer's scan input
+register
+clock pins                  3,421; worst slew 40 ps at TT (at most 60)
+port skew                   15 ps at SS around a mean of 203 ps (at most 59)
+IR drop                     VDD 0.29%, VSS 0.27% (at most 1.0%)
+power                       25.35 mW on ``+test=workload`` at TT
+routing                     0 of 23,645 nets open, 0 shorts, 0 rule violations
+DRC                         check passed (deck of 258 rules; the GDS holds every
+                            wire, via and cell of the database)
+LVS                         0 opens, 0 shorts, 361 port labels
+equivalence                 3,417 registers and 115 outputs proved equal to synthesis
+gate-level simulation       22 of 22 (synthesised and final netlists, eleven runs each)
+size                        20,812 cells, buffers and ties aside
+========================== ============================================================
+
+Hold at FF is 5 ps on an input path; flat timing at the top decides whether the top's driver
+leaves that margin (see ``runs/flat_timing.rst``).
+
+First pass (depth 8, SRAMs abutted)
+-----------------------------------
+
 The bank was taken from its placed database to GDS with ``make mje_bank-abstract``, which runs
 the stages ``cts``, ``grt``, ``route``, ``fill`` and ``eco`` and then writes ``final.odb``,
 ``final.def``, ``final.v``, ``final.gds`` and the hand-off views. Every stage ran with 6 threads
@@ -9,7 +73,7 @@ margin of 10 ps. The figures below come from each stage's own reports and, after
 parasitics extracted with sign-off's rules.
 
 Results
--------
+~~~~~~~
 
 ======================= =========== =========== =========== ========== ============ =========
 stage                    SS setup    SS TNS      FF hold     overflow   DRC markers  cells
@@ -24,7 +88,7 @@ eco-2                    +0.017      0.000       +0.010                 2       
 ======================= =========== =========== =========== ========== ============ =========
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree is built on the register sinks only. The four SRAM clock pins leave the clock net before
 the tree is built and each is then driven by a buffer of its own, a copy of the nearest leaf
@@ -46,7 +110,7 @@ Timing repair after the tree added 719 hold buffers. Most of them sit on the sca
 output to the next flop's SI), which the flow times in the functional mode with ``scan_en`` free.
 
 Global and detailed routing
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Global routing had no overflow, with 20.5% of the tracks used (M2 33%, M3 34%, M4 16%, M5 and M6
 8%). Repair on its parasitics closed setup at +9 ps and hold at +10 ps, so detailed routing was
@@ -87,7 +151,7 @@ two markers stand in signoff/pending until that line changes (the row offset in 
 loop of flow/mje_bank/floorplan.tcl).
 
 ECO
----
+~~~
 
 The ECO stage reads the filled database with parasitics extracted by sign-off's rules. Extracted,
 the routed bank missed setup by 17.6 ps on 17 endpoints at SS, all from the write buffer's valid
@@ -104,7 +168,7 @@ at SS and +10.0 ps of hold at FF, and sign-off's slack check passes in both mode
 (36 of 36 items).
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/mje_bank.toml --only layout,logic,timing,decks -j 4`` on the first ECO
 database failed on three checks: ``structure`` (``test_mode`` is an unread input, now listed under
@@ -129,7 +193,7 @@ needed), with survivors in the poison search, the SEC-DED flip and the lookup fo
 has no row for the bank yet. Both are listed in signoff/pending with the routing markers.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The SRAM paths rest on the typical-only fakeram view with 10% derates, so their slack is an
   estimate.

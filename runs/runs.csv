@@ -26,3 +26,14 @@ eco-2,mje_bank,eco,0.017,0.000,0.010,,2,,,repaired to 20 ps; 9 resized and 51 ho
 trial-gap,mje_bank,route,0.010,0.000,0.010,0,0,6111,24575,scratch floorplan with 0.27 um between stacked SRAMs; grt figures; route clean
 route-1,sargasso_mje,route,,,,,2267,,,detailed route ended with its session after three passes (17307, 2839, 2267 markers); no final database
 place-d7,mje_bank,place,0.101,0.000,,0,,5898,22038,scratch copy at depth 7 with the SRAM gap (flow of 4ba42f0); not kept in build/
+synth-4,mje_bank,synth,,,,,,5692,23934,depth 7; flow of 05f4bdf
+synth-4,sargasso_mje,synth,,,,,,8136,37465,depth 7; own logic with its four SRAMs and the four bank copies; flow of 05f4bdf
+place-4,mje_bank,place,0.101,0.000,0.010,0,,3037,22038,depth 7 with the SRAMs one row apart; utilisation 56.0%
+cts-2,mje_bank,cts,0.006,0.000,0.008,,,3140,23105,
+grt-2,mje_bank,grt,0.002,0.000,0.009,0,,3143,23147,20.0% of tracks used
+route-2,mje_bank,route,0.022,0.000,0.005,,0,3143,23147,extracted by sign-off's rules; clean after seven passes; eco-3 found nothing to repair
+so-bank-1,mje_bank,signoff,0.022,0.000,0.005,,0,3143,20812,whole sign-off run: 26 checks pass; routing failed on a stale pending row (removed) and record on depth-8 figures
+place-6,sargasso_mje,place,0.030,0.000,-0.004,0,,5273,37363,on the bank's early views; utilisation 88.1% of the area outside the macros' halos
+cts-5,sargasso_mje,cts,0.003,0.000,0.003,,,5629,41345,trunk taps balanced to the bank's early insertion delay (204.1 ps)
+grt-2,sargasso_mje,grt,0.002,0.000,0.010,0,,5663,41802,M2 0.45 and M3 0.40 of tracks kept back; 25 slew misses
+route-2,sargasso_mje,route,,,,,0,,,clean after its passes in 30 minutes on 8 threads (13164 and 1537 markers after the first two)
