@@ -33,7 +33,7 @@ cts-2,mje_bank,cts,0.006,0.000,0.008,,,3140,23105,
 grt-2,mje_bank,grt,0.002,0.000,0.009,0,,3143,23147,20.0% of tracks used
 route-2,mje_bank,route,0.022,0.000,0.005,,0,3143,23147,extracted by sign-off's rules; clean after seven passes; eco-3 found nothing to repair
 so-bank-1,mje_bank,signoff,0.022,0.000,0.005,,0,3143,20812,whole sign-off run: 26 checks pass; routing failed on a stale pending row (removed) and record on depth-8 figures
-place-6,sargasso_mje,place,0.030,0.000,-0.004,0,,5273,37363,on the bank's early views; utilisation 88.1% of the area outside the macros' halos
+place-6,sargasso_mje,place,0.030,0.000,-0.004,0,,5273,37363,on the bank's early views; cells, SRAMs and bank copies cover 88.1% of the core
 cts-5,sargasso_mje,cts,0.003,0.000,0.003,,,5629,41345,trunk taps balanced to the bank's early insertion delay (204.1 ps)
 grt-2,sargasso_mje,grt,0.002,0.000,0.010,0,,5663,41802,M2 0.45 and M3 0.40 of tracks kept back; 25 slew misses
 route-2,sargasso_mje,route,,,,,0,,,clean after its passes in 30 minutes on 8 threads (13164 and 1537 markers after the first two)
