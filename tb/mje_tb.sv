@@ -210,6 +210,7 @@ module mje_tb;
   logic [31:0] lookup_queue[$];
   int lookup_auto = 0;
   int lookup_pct = 100;
+  int lookup_bank = 0;
   logic lookup_valid = 1'b0;
   logic [31:0] lookup_lpn = '0;
   bit slot_valid[32] = '{default: 1'b0};
@@ -877,6 +878,9 @@ module mje_tb;
   function automatic logic [31:0] generate_lookup();
     int pick;
     pick = $urandom_range(99);
+    if (lookup_auto == 3) begin
+      return page_at(2'(lookup_bank), 8'($urandom_range(255)), 22'($urandom_range(15)));
+    end
     if (lookup_auto == 2 || page_pool.size() == 0) begin
       return $urandom;
     end
@@ -1082,9 +1086,8 @@ module mje_tb;
     end
   endtask
 
-  // firmware start after rst_n: wait for ready, check defaults, program, enable
-  task automatic firmware_start(input logic [47:0] sequence_start, input logic [15:0] threshold);
-    logic [31:0] value;
+  // status polls until the sweeps are done, each refused at once before that
+  task automatic wait_engine_ready(output logic [31:0] value);
     bit slave_error;
     int waits;
     bit aborted;
@@ -1105,10 +1108,16 @@ module mje_tb;
         break;
       end
     end
+    note($sformatf("engine ready after %0d status polls, cycle %0d", polls, cycle));
+  endtask
+
+  // firmware start after rst_n: wait for ready, check defaults, program, enable
+  task automatic firmware_start(input logic [47:0] sequence_start, input logic [15:0] threshold);
+    logic [31:0] value;
+    wait_engine_ready(value);
     if (value[0] !== 1'b1 || value[1] !== 1'b0) begin
       report_error($sformatf("first readable STATUS is %08h", value));
     end
-    note($sformatf("engine ready after %0d status polls, cycle %0d", polls, cycle));
     lookup_auto = 0;
     wait_cycles(20);
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -1520,19 +1529,19 @@ module mje_tb;
     note($sformatf("write buffer stream on port %0d took %0d cycles", port, waited));
   endtask
 
-  // lookups of bank 0 on every cycle hold updates of a few pages from both ports in the bank
+  // lookups of one bank on every cycle hold updates of a few pages from both ports in the bank
   // queues and the top's buffers. a set takes at most four pages, so an updated page stays cached.
-  task automatic queue_forwarding();
+  task automatic queue_forwarding(input int bank);
     logic [31:0] hot[3];
     logic [31:0] others[8];
     logic [31:0] page;
     int stalled;
     int port;
     for (int index = 0; index < 3; index++) begin
-      hot[index] = page_in_set(0, 240 + index / 2, 11 + index);
+      hot[index] = page_in_set(bank, 240 + index / 2, 11 + index);
     end
     for (int index = 0; index < 8; index++) begin
-      others[index] = page_in_set(0, (index < 4) ? 240 + index / 2 : 238 + index, 21 + index);
+      others[index] = page_in_set(bank, (index < 4) ? 240 + index / 2 : 238 + index, 21 + index);
     end
     stalled = 0;
     for (int block = 0; block < 6; block++) begin
@@ -1562,9 +1571,9 @@ module mje_tb;
     lookups_of(hot[1], 1);
     lookups_of(hot[2], 1);
     wait_cycles(40);
-    note($sformatf("queue forwarding: %0d stalled cycles at the update ports", stalled));
+    note($sformatf("queue forwarding in bank %0d: %0d stalled cycles at the update ports", bank, stalled));
     if (stalled == 0) begin
-      report_error("queue forwarding never held an update at the top");
+      report_error($sformatf("queue forwarding in bank %0d never held an update at the top", bank));
     end
   endtask
 
@@ -1689,10 +1698,12 @@ module mje_tb;
       wait_cycles(40);
     end
 
-    // write buffer and queue forwarding in bank 0
+    // write buffer in bank 0, queue forwarding in every bank
     write_buffer_stream(0);
     write_buffer_stream(1);
-    queue_forwarding();
+    for (int bank = 0; bank < 4; bank++) begin
+      queue_forwarding(bank);
+    end
     final_check();
   endtask
 
@@ -2942,12 +2953,73 @@ module mje_tb;
     final_check();
   endtask
 
-  // rst_n alone in mid-traffic and mid-access
-  task automatic reset_clock_domain(input real delay_ns, input real release_ns, input logic [47:0] sequence_start);
+  // a lookup in every cycle keeps the bank from applying updates, so both
+  // ports stall on it with its credits used up
+  task automatic hold_bank(input int bank);
+    int blocked;
+    int waited;
+    lookup_bank = bank;
+    lookup_auto = 3;
+    lookup_pct = 100;
+    blocked = 0;
+    waited = 0;
+    while (blocked < 20) begin
+      wait_cycles(1);
+      waited++;
+      blocked = (hu_valid && !hu_ready && gu_valid && !gu_ready) ? blocked + 1 : 0;
+      if (waited > 4000) begin
+        report_error($sformatf("the update ports never stalled on bank %0d", bank));
+        break;
+      end
+    end
+  endtask
+
+  // with its bank held, each port takes QUEUE_DEPTH updates for the bank queue
+  // and two for its input buffer, and then the rest waits
+  task automatic check_bank_credits(input int bank, input string name);
+    int saved_auto[2];
+    int accepts_before[2];
+    saved_auto = port_auto;
+    port_auto = '{0, 0};
+    wait_ports_empty();
+    wait_cycles(60);
+    lookup_bank = bank;
+    lookup_auto = 3;
+    lookup_pct = 100;
+    wait_cycles(20);
+    for (int port = 0; port < 2; port++) begin
+      accepts_before[port] = port_accepts[port];
+      for (int index = 0; index < QUEUE_DEPTH + 3; index++) begin
+        push_update(port, page_in_set(bank, $urandom_range(255), 5000 + index), 2'd0);
+      end
+    end
+    wait_cycles(150);
+    for (int port = 0; port < 2; port++) begin
+      if (port_accepts[port] - accepts_before[port] != QUEUE_DEPTH + 2) begin
+        report_error($sformatf("%s: port %0d took %0d updates for held bank %0d, expected %0d (queue depth and buffer)",
+                               name, port, port_accepts[port] - accepts_before[port], bank, QUEUE_DEPTH + 2));
+      end
+    end
+
+    // the port is not ready, so the last update can be withdrawn
+    for (int port = 0; port < 2; port++) begin
+      port_queue[port].delete();
+      port_valid[port] = 1'b0;
+    end
+    hu_valid = 1'b0;
+    gu_valid = 1'b0;
+    lookup_auto = 1;
+    port_auto = saved_auto;
+  endtask
+
+  // rst_n alone in mid-traffic and mid-access, with one bank's credits used up
+  task automatic reset_clock_domain(input real delay_ns, input real release_ns, input logic [47:0] sequence_start,
+                                    input int bank);
     logic [31:0] value;
     bit slave_error;
     int waits;
     bit aborted;
+    hold_bank(bank);
     background_done = 1'b0;
     fork
       begin
@@ -2981,6 +3053,51 @@ module mje_tb;
     end
     firmware_start(sequence_start, 16'd64);
     lookup_auto = 1;
+    check_bank_credits(bank, "after rst_n");
+  endtask
+
+  // reads of ID cut by rst_n across the handshake end with an error, or
+  // normally with the register if they were acknowledged in time
+  task automatic reads_cut_by_reset(input logic [47:0] sequence_start);
+    logic [31:0] value;
+    real cut_ns;
+    int normal;
+    normal = 0;
+    stop_traffic();
+    for (int step = 0; step < 24; step++) begin
+      cut_ns = 16.0 + 1.25 * step;
+      @(posedge pclk);
+      background_done = 1'b0;
+      fork
+        begin
+          logic [31:0] read_data;
+          bit error_flag;
+          int wait_count;
+          bit abort_flag;
+          apb_access(1'b0, REG_ID, '0, read_data, error_flag, wait_count, abort_flag);
+          if (abort_flag) begin
+            report_error($sformatf("read of ID cut by rst_n %0.2f ns after the call did not complete", cut_ns));
+          end else if (error_flag ? (read_data !== 32'd0) : (read_data !== ID_VALUE)) begin
+            report_error($sformatf("read of ID cut by rst_n %0.2f ns after the call: pslverr %0b prdata %08h",
+                                   cut_ns, error_flag, read_data));
+          end
+          if (!error_flag) begin
+            normal++;
+          end
+          background_done = 1'b1;
+        end
+      join_none
+      #(cut_ns);
+      rst_n = 1'b0;
+      wait (background_done);
+      wait_cycles(12);
+      @(negedge pclk);
+      #0.6;
+      rst_n = 1'b1;
+      wait_engine_ready(value);
+    end
+    note($sformatf("reads of ID cut by rst_n: %0d of 24 completed normally, the rest with an error", normal));
+    firmware_start(sequence_start, 16'd64);
   endtask
 
   // test_mode takes every reset straight from its port, so a cut access ends at once
@@ -2989,6 +3106,7 @@ module mje_tb;
     bit slave_error;
     int waits;
     bit aborted;
+    hold_bank(2);
     test_mode = 1'b1;
     wait_cycles(10);
 
@@ -3058,6 +3176,7 @@ module mje_tb;
     rst_n = 1'b1;
     firmware_start(sequence_start, 16'd64);
     lookup_auto = 1;
+    check_bank_credits(2, "after rst_n in test mode");
   endtask
 
   task automatic test_reset_clk();
@@ -3071,13 +3190,14 @@ module mje_tb;
     jr_ready_pct = 80;
     wb_ready_pct = 80;
     wait_cycles(1500);
-    reset_clock_domain(12.0, 0.3, 48'h0000_0000_0200);
+    reset_clock_domain(12.0, 0.3, 48'h0000_0000_0200, 3);
     wait_cycles(1500);
-    reset_clock_domain(37.0, 2.9, 48'h0000_0000_0300);
+    reset_clock_domain(37.0, 2.9, 48'h0000_0000_0300, 0);
     wait_cycles(1000);
-    reset_clock_domain(24.0, 4.6, 48'h0000_0000_0400);
+    reset_clock_domain(24.0, 4.6, 48'h0000_0000_0400, 1);
     wait_cycles(800);
     reset_in_test_mode(48'h0000_0000_0500);
+    reads_cut_by_reset(48'h0000_0000_0600);
     lookup_auto = 0;
     port_auto = '{0, 0};
     wait_ports_empty();

@@ -26,6 +26,8 @@ package mje_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4A4501;
   localparam int LATENCY = 11;
+  // MJE_QUEUE_DEPTH of the specification, typed in because netlists carry no package
+  localparam int QUEUE_DEPTH = 7;
   localparam int RECORDS_PER_PAGE = 495;
   localparam int BEATS_PER_PAGE = 256;
 
