@@ -650,7 +650,7 @@ bench with the sign-off command's seed (run fn-d7):
    * - ``mje_bank``: standard-cell area, SRAM area
      - 2,940 um2; 2,752 um2 (four ``fakeram_256x64`` of 688 um2)
    * - ``mje_bank``: outline at 56% utilisation, 1.2 tall to 1 wide
-     - 95.04 um wide, 114.48 um tall (1.20 to 1), core 10,529 um2
+     - 95.04 um wide, 114.48 um tall (1.20 to 1), core 92.88 x 112.32 um, 10,432 um2
    * - ``sargasso_mje``, own logic: cells, area
      - 37,465 cells (37,457 standard cells, four SRAMs and the four
        bank copies), 8,136 um2, of which 4,834 um2 standard cells and
