@@ -37,3 +37,4 @@ place-6,sargasso_mje,place,0.030,0.000,-0.004,0,,5273,37363,on the bank's early 
 cts-5,sargasso_mje,cts,0.003,0.000,0.003,,,5629,41345,trunk taps balanced to the bank's early insertion delay (204.1 ps)
 grt-2,sargasso_mje,grt,0.002,0.000,0.010,0,,5663,41802,M2 0.45 and M3 0.40 of tracks kept back; 25 slew misses
 route-2,sargasso_mje,route,,,,,0,,,clean after its passes in 30 minutes on 8 threads (13164 and 1537 markers after the first two)
+so-bank-2,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,whole sign-off run with --record on a rebuild from synthesis (flow of 5d41be0; eco found nothing to repair): SIGNOFF PASS 27 checks; IR 0.29%; skew 31 ps
