@@ -199,11 +199,26 @@ $(BANK)/eco_parasitics/SS.spef $(BANK)/eco_parasitics/FF.spef &: $(BANK)/fill.od
 	SOURCE_DB=$(BANK)/fill.odb SPEF_FILES="$(BANK)/eco_parasitics/SS.spef $(BANK)/eco_parasitics/FF.spef" \
 		$(BANK_RUN) -log $(BANK)/logs/eco_extract.log flow/lib/extract.tcl
 
-$(BANK)/eco.sum: $(BANK)/fill.odb $(BANK_ECO_SPEF) $(BANK_FLOW_LIB) flow/lib/eco.tcl flow/mje_bank/eco.tcl FORCE
+$(BANK)/eco.sum: $(BANK)/fill.odb $(BANK_ECO_SPEF) $(BANK_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/mje_bank/eco.tcl FORCE
 	$(hash_inputs)
 
+# An ECO that repairs is placed in one session and routed in another (flow/lib/eco_route.tcl). A
+# route that stops on a pin without an access point (status 3) is run again with every signal wire
+# taken up.
+define eco_route
+	if [ -f $(1)/eco_place.odb ]; then \
+		$(2) -log $(1)/logs/eco_route.log flow/lib/eco_route.tcl; status=$$?; \
+		if [ $$status -eq 3 ]; then \
+			ECO_REROUTE_ALL=1 $(2) -log $(1)/logs/eco_reroute.log flow/lib/eco_route.tcl || exit 1; \
+		elif [ $$status -ne 0 ]; then exit $$status; fi; \
+	fi
+	test -f $(1)/final.odb
+endef
+
 $(BANK)/final.odb: $(BANK)/eco.sum
+	rm -f $(BANK)/eco_place.odb
 	ECO_PARASITICS=$(BANK_ECO_PARASITICS) $(BANK_RUN) -log $(BANK)/logs/eco.log flow/lib/eco.tcl
+	$(call eco_route,$(BANK),$(BANK_RUN))
 
 # final DEF, netlist and stream
 $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.odb flow/lib/final.tcl
@@ -275,14 +290,16 @@ $(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef &: $(TOP)/fill.odb f
 	SOURCE_DB=$(TOP)/fill.odb SPEF_FILES="$(TOP)/eco_parasitics/SS.spef $(TOP)/eco_parasitics/FF.spef" \
 		$(TOP_RUN_EARLY) -log $(TOP)/logs/eco_extract.log flow/lib/extract.tcl
 
-$(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/sargasso_mje/eco.tcl \
+$(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/sargasso_mje/eco.tcl \
 		scripts/compare_abstracts.py FORCE
 	$(hash_inputs)
 
 $(TOP)/final.odb: $(TOP)/eco.sum
 	python3 scripts/compare_abstracts.py $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef $(BANK)/mje_bank.lef || \
 		(echo "the routed bank's abstract differs from the early one: route the top again"; exit 1)
+	rm -f $(TOP)/eco_place.odb
 	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
+	$(call eco_route,$(TOP),$(TOP_RUN))
 
 # final DEF, netlist, parasitics by corner and stream
 $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.odb flow/lib/final.tcl

@@ -136,28 +136,6 @@ dict for {name net} $changed_nets {
   }
 }
 global_route -end_incremental
-set route_options [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-  # A pin that lost its access point stops the router. Every signal wire is then taken up and the
-  # whole design routed again on the kept guides.
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
-  }
-  puts "eco: $message; every signal wire is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_options
-}
 
-set fillers {}
-foreach vt $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $build_dir/final.odb
+# The placed ECO is routed in a session of its own (flow/lib/eco_route.tcl).
+write_db $build_dir/eco_place.odb
