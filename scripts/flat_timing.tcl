@@ -70,6 +70,9 @@ read_spef $top_spef
 foreach copy $copies {
   read_spef -path [get_full_name $copy] $block_spef
 }
+# The SDC's port budgets count from the registers' mean clock arrival (at_mean_arrival), which is measured
+# only where the tree is declared built, as sign-off does: without this, every budget counted from zero.
+set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # Both levels have built trees, so the clocks are propagated from the top's ports to every register. The top's
