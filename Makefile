@@ -212,13 +212,13 @@ define eco_route
 			ECO_REROUTE_ALL=1 $(2) -log $(1)/logs/eco_reroute.log flow/lib/eco_route.tcl || exit 1; \
 		elif [ $$status -ne 0 ]; then exit $$status; fi; \
 	fi
-	test -f $(1)/final.odb
+	test -f $(1)/$(3)
 endef
 
 $(BANK)/final.odb: $(BANK)/eco.sum
 	rm -f $(BANK)/eco_place.odb
 	ECO_PARASITICS=$(BANK_ECO_PARASITICS) $(BANK_RUN) -log $(BANK)/logs/eco.log flow/lib/eco.tcl
-	$(call eco_route,$(BANK),$(BANK_RUN))
+	$(call eco_route,$(BANK),$(BANK_RUN),final.odb)
 
 # final DEF, netlist and stream
 $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.odb flow/lib/final.tcl
@@ -294,12 +294,22 @@ $(TOP)/eco.sum: $(TOP)/fill.odb $(TOP_ECO_SPEF) $(TOP_FLOW_LIB) flow/lib/eco.tcl
 		scripts/compare_abstracts.py FORCE
 	$(hash_inputs)
 
-$(TOP)/final.odb: $(TOP)/eco.sum
+# The top's ECO is routed with every signal wire taken up from the start: its incremental route stopped
+# on DRT-1231 in each of its runs, 25 minutes in.
+$(TOP)/eco.odb: $(TOP)/eco.sum
 	python3 scripts/compare_abstracts.py $(EARLY_VIEW_ROOT)/mje_bank/mje_bank.lef $(BANK)/mje_bank.lef || \
 		(echo "the routed bank's abstract differs from the early one: route the top again"; exit 1)
 	rm -f $(TOP)/eco_place.odb
-	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
-	$(call eco_route,$(TOP),$(TOP_RUN))
+	ECO_OUTPUT=eco.odb ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
+	$(call eco_route,$(TOP),ECO_OUTPUT=eco.odb ECO_REROUTE_ALL=1 $(TOP_RUN),eco.odb)
+
+# the database made again with the routed partition's abstract, which adds the implant shapes of its fill
+$(TOP)/masters.sum: $(TOP)/eco.odb $(BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/final.odb: $(TOP)/masters.sum
+	STEP=write $(TOP_RUN) -log $(TOP)/logs/masters_write.log flow/lib/block_masters.tcl
+	STEP=read $(TOP_RUN) -log $(TOP)/logs/masters_read.log flow/lib/block_masters.tcl
 
 # final DEF, netlist, parasitics by corner and stream
 $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.odb flow/lib/final.tcl
@@ -330,7 +340,7 @@ sargasso_mje-cts: $(TOP)/cts.odb
 sargasso_mje-grt: $(TOP)/grt.odb
 sargasso_mje-route: $(TOP)/route.odb
 sargasso_mje-fill: $(TOP)/fill.odb
-sargasso_mje-eco: $(TOP)/final.odb
+sargasso_mje-eco: $(TOP)/eco.odb
 sargasso_mje-final: $(TOP)/final.gds $(TOP)/final.v $(TOP_SPEF)
 sargasso_mje-views: $(TOP_VIEWS)
 

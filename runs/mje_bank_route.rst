@@ -60,7 +60,23 @@ size                        20,812 cells, buffers and ties aside
 ========================== ============================================================
 
 Hold at FF is 5 ps on an input path; flat timing at the top decides whether the top's driver
-leaves that margin (see ``runs/flat_timing.rst``).
+leaves that margin (``runs/flat_timing.rst``).
+
+Sign-off, run so-bank-2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank was rebuilt from synthesis on a new machine (``make mje_bank-abstract``, flow of commit
+5d41be0, same thread counts). Every stage gave the figures of the table above, and the ECO stage
+again found nothing to repair. ``signoff run signoff/mje_bank.toml -j 6 --record`` on that database
+(50 minutes, beside the top's routing) ended::
+
+    SIGNOFF PASS mje_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures, now in ``runs/signoff.csv``: setup +0.022261 ns (SS), hold +0.00488 ns (FF, input
+``ij_mask[24]``), 25.347 mW, IR drop 0.29% on VDD, clock skew 31 ps, port skew 15 ps, clock slew
+40 ps, coverage 100% of lines and branches, mutants 28 of 30 (all) and 20 of 20 (control; survivors
+4 and 27, see ``runs/function.rst``), 0 router violations and 0 judged DRC markers (the deck ran
+on 36 of the die's 120 windows, the sign-off command's draw).
 
 First pass (depth 8, SRAMs abutted)
 -----------------------------------

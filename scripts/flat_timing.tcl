@@ -175,14 +175,31 @@ proc slack_text {value} {
   return [format "%.1f %s%s" $value [sta::unit_scale_abbreviation time] [sta::unit_suffix time]]
 }
 
+# Register-to-register paths of both levels, partition-internal ones included.
+proc worst_register_slack {delay} {
+  set ends [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 1 -endpoint_path_count 1]
+  set slacks {}
+  foreach path_end $ends {
+    lappend slacks [get_property $path_end slack]
+  }
+  return [lowest $slacks]
+}
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set register_setup [worst_register_slack max]
+set register_hold [worst_register_slack min]
+set edge_setup [lowest $crossing_setup]
+set edge_hold [lowest $crossing_hold]
 set lines [list \
   "drivers without parasitics $unannotated, partly annotated $partial" \
   "worst setup slack [slack_text $setup_slack]" \
   "worst hold slack [slack_text $hold_slack]" \
-  "worst setup slack across a partition edge [slack_text [lowest $crossing_setup]]" \
-  "worst hold slack across a partition edge [slack_text [lowest $crossing_hold]]"]
+  "worst setup slack register to register [slack_text $register_setup]" \
+  "worst hold slack register to register [slack_text $register_hold]" \
+  "worst setup slack across a partition edge [slack_text $edge_setup]" \
+  "worst hold slack across a partition edge [slack_text $edge_hold]"]
 set handle [open $report a]
 foreach line $lines {
   puts $handle $line
@@ -190,9 +207,13 @@ foreach line $lines {
 }
 close $handle
 
+# The verdict: every net annotated, and no miss on a register-to-register path or on a path across a
+# partition edge. Paths from and to the top's own ports are reported, not judged: here their budgets
+# count from the mean arrival over the registers of both levels, while sign-off, which judges them,
+# counts from the top's own registers.
 set failed [expr {$unannotated > 0}]
-foreach value [list $setup_slack $hold_slack] {
-  if {$value < 0} {
+foreach value [list $register_setup $register_hold $edge_setup $edge_hold] {
+  if {$value eq "" || $value < 0} {
     set failed 1
   }
 }

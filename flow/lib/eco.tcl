@@ -1,6 +1,9 @@
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
+# the database this stage ends with: final.odb, or what ECO_OUTPUT names where a later stage follows
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final.odb"}]
+
 read_db $build_dir/fill.odb
 read_timing_libraries
 constrain_with_tree
@@ -30,7 +33,7 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" 
   [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   puts "eco: nothing to repair, the routed database is final"
-  write_db $build_dir/final.odb
+  write_db $build_dir/$eco_output
   exit
 }
 

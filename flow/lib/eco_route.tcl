@@ -7,6 +7,9 @@
 # is used for that because the router's state after the stop is not reused.
 source flow/lib/common.tcl
 
+# the database this stage ends with: final.odb, or what ECO_OUTPUT names where a later stage follows
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final.odb"}]
+
 read_db $build_dir/eco_place.odb
 set block [ord::get_db_block]
 
@@ -47,4 +50,4 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $build_dir/final.odb
+write_db $build_dir/$eco_output

@@ -1,12 +1,58 @@
-# The first ECO route stopped on a pin beside a new buffer that had lost its access point (DRT-1231):
-# the nets of cells this close to a changed cell are routed again too.
-set eco_neighbour_um 1.0
-# slew and capacitance first: the misses are on nets whose loads grew with the hold buffers of the
-# global-route stage (a register file's write-enable fan-out in u_dirty, one request-station net)
-repair_design
+# The top's ECO, on its routed and filled database. The sign-off run of the first ECO (run so-top-t1)
+# found three kinds of miss, each repaired here.
 
-# Setup stood at +11.7 ps and hold at -2.3 ps (FF) before the first ECO of the routed top, so the repair
-# keeps to what misses: setup below zero, hold below 3 ps. Each repaired cell is one more change for
-# the router to take in, and the first ECO, which repaired setup to 20 ps past zero and hold to the
-# 10 ps of the other stages, did not route to a clean database.
-repair_timing -setup -hold -setup_margin 0 -hold_margin 3 -repair_tns 100 -max_buffer_percent 5 -verbose
+# 1. Clock slew. Each SRAM clock pin joined the nearest leaf net of the register tree (clock.tcl), and
+# the two leaves that took a dirty-count memory's rclk ended at 122 ps at TT against 60. Each SRAM
+# clock pin now gets a buffer of its own, of the leaf driver's size and fed from the leaf driver's
+# input, so that it stays one tree level deep.
+proc leaf_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set block [ord::get_db_block]
+set macro_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^fake(ram|regfile)_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set leaf [$iterm getNet]
+    if {$leaf eq "NULL" || [llength [$leaf getITerms]] <= 2} {
+      continue
+    }
+    set driver [leaf_driver_of $leaf]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set name clock_macro_[incr macro_clock_buffers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] taken off [$leaf getName] onto $name"
+  }
+}
+
+# 2. Slew. Rerouting every wire moved slews by a few percent: 29 pins stood up to 16 ps over the 320 ps
+# limit after an ECO that had repaired to the limit on the earlier wires. The repair now keeps a tenth
+# of each limit back.
+repair_design -slew_margin 10 -cap_margin 10
+
+# 3. Hold across the partition edge. Flat timing read the paths from a partition's outputs into the
+# top up to 4.5 ps worse than the partition's Liberty view did, and the first ECO had repaired hold to
+# 3 ps past zero. Hold is repaired to the other stages' 10 ps again, and setup to 5 ps past zero, which
+# the reroute can take back.
+repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 5 \
+  -verbose
