@@ -303,13 +303,13 @@ $(TOP)/eco.odb: $(TOP)/eco.sum
 	ECO_OUTPUT=eco.odb ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_RUN) -log $(TOP)/logs/eco.log flow/lib/eco.tcl
 	$(call eco_route,$(TOP),ECO_OUTPUT=eco.odb ECO_REROUTE_ALL=1 $(TOP_RUN),eco.odb)
 
-# the database made again with the routed partition's abstract, which adds the implant shapes of its fill
+# the partition's master in the top's database takes the obstructions of its routed abstract, which adds
+# the implant shapes of its fill
 $(TOP)/masters.sum: $(TOP)/eco.odb $(BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/final.odb: $(TOP)/masters.sum
-	STEP=write $(TOP_RUN) -log $(TOP)/logs/masters_write.log flow/lib/block_masters.tcl
-	STEP=read $(TOP_RUN) -log $(TOP)/logs/masters_read.log flow/lib/block_masters.tcl
+	$(TOP_RUN) -log $(TOP)/logs/masters.log flow/lib/block_masters.tcl
 
 # final DEF, netlist, parasitics by corner and stream
 $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.odb flow/lib/final.tcl
@@ -401,4 +401,4 @@ handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
 signoff: handoff
 	signoff run signoff/mje_bank.toml --out $(BUILD_DIR)/signoff/mje_bank
 	signoff run signoff/sargasso_mje.toml --out $(BUILD_DIR)/signoff/sargasso_mje
-	$(MAKE) xcheck scan-flush flat-timing
+	$(MAKE) xcheck scan-flush flat-timing clock-report netlist-latency
