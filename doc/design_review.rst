@@ -6,7 +6,8 @@ The plan of Sargasso-MJE was reviewed against its requirements before any
 design work. The review worked concrete cases through the plan step by step
 and kept only faults that it could show with a failing case. Findings DR-1 to
 DR-7 come from the first reading, DR-8 to DR-11 from a second reading of
-the fixed plan, and DR-12 and DR-13 from the first runs. Every fix below is part of the specification, and each row
+the fixed plan, DR-12 and DR-13 from the first runs, and DR-14 and DR-15 from
+the top's first whole sign-off run. Every fix below is part of the specification, and each row
 names the testbench run (``+test=NAME``) or sign-off run that fails if the
 fault comes back.
 
@@ -157,7 +158,10 @@ has been run on the RTL, and the state column gives the result.
      - The top's IR analysis loads the supply pins of each bank with that
        bank's full power, SRAMs and logic, from the bank's own sign-off run.
      - Top IR run
-     - Top IR run not done yet.
+     - The fix is in place: the top's whole sign-off run so-top-1 loaded each
+       copy with its own run's power (25.3 mW). That run fails the top's 2.0%
+       at 2.70% (VDD) and 3.09% (VSS), lowest at the partitions and the
+       dirty-count memories: see DR-14.
    * - DR-12
      - After ``rst_n``, ``jr_tlast`` stayed unknown until the first page
        streamed, because the stream's last flags had no reset. A four-state
@@ -177,6 +181,28 @@ has been run on the RTL, and the state column gives the result.
      - ``+test=sets`` (one-port sets exactly, two-port sets by the lookup and
        journal rules), ``+test=order``
      - Passes on the RTL of commit b179d38.
+
+   * - DR-14
+     - With the partitions' current loaded (DR-11), the top's supply mesh
+       drops 2.70% on VDD and 3.09% on VSS, against 2.0%. A trial with M8
+       and M9 straps four times as wide brought VDD under 2.0% and VSS to
+       2.33%, so the mesh is part of the drop and the lower layers the rest.
+     - high
+     - Not fixed in this pass. The grid is a floorplan matter: more M8 and
+       M9 straps within the 2 um width limit, denser M7 straps over the
+       partitions and SRAMs, or VSS bumps nearer the north edge.
+     - Top IR run (``signoff run signoff/sargasso_mje.toml``, check ``ir``)
+     - Open; fails in so-top-1 and so-top-2.
+   * - DR-15
+     - Each top SRAM clock pin joined the nearest leaf net of the register
+       tree. The two leaves that took a dirty-count memory's two clock pins
+       reached 122 ps of clock slew at TT against 60.
+     - medium
+     - Each SRAM clock pin of the top has a clock buffer of its own, at the
+       same tree depth as the leaves (the top's ECO stage).
+     - Top clock check (``signoff run signoff/sargasso_mje.toml``, check
+       ``clocks``)
+     - Passes in so-top-2 (clock slew 41 ps at worst).
 
 The review also noted a budget risk that is not a fault. Edge 7 of the lookup
 path (correction, compare and way select) is estimated at about 1.0 ns of the

@@ -38,3 +38,10 @@ cts-5,sargasso_mje,cts,0.003,0.000,0.003,,,5629,41345,trunk taps balanced to the
 grt-2,sargasso_mje,grt,0.002,0.000,0.010,0,,5663,41802,M2 0.45 and M3 0.40 of tracks kept back; 25 slew misses
 route-2,sargasso_mje,route,,,,,0,,,clean after its passes in 30 minutes on 8 threads (13164 and 1537 markers after the first two)
 so-bank-2,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,whole sign-off run with --record on a rebuild from synthesis (flow of 5d41be0; eco found nothing to repair): SIGNOFF PASS 27 checks; IR 0.29%; skew 31 ps
+rebuild-3,sargasso_mje,route,,,,0,0,5663,41802,rebuild from synthesis on a new machine: place; cts (+0.003/+0.003); grt (+0.002/+0.010; 25 slew misses); route (13164 to 0 markers in 42 min) equal to place-6; cts-5; grt-2 and route-2
+eco-4,sargasso_mje,eco,0.011,0.000,0.001,,0,5666,,first ECO (flow of 7bcc772): 3 slew and 41 hold buffers; incremental route stopped on DRT-1231 after 25 min; full reroute in a fresh session clean in 47 min
+so-top-1,sargasso_mje,signoff,0.011,0.000,0.001,,0,5666,37457,whole sign-off run on eco-4: FAIL (25 passed; macros: early abstract; ir: VDD 2.70% VSS 3.09%; clocks: slew 122 ps at TT on two SRAM leaves; electrical: 29 slew misses)
+ir-trial-1,sargasso_mje,signoff,,,,,,,,signoff --only ir on a copy of eco-4 with M8 and M9 straps 6.4 um wide (breaks the 2 um maximum width; not kept): VDD under 2%; VSS 2.33%
+eco-5,sargasso_mje,eco,,,,,0,,,second ECO (flow of 2d2e01d and f8b3471): own buffers for 6 SRAM clock pins; 35 slew misses (6 resized; 12 buffers); 348 hold buffers to 10 ps; full reroute 12856 to 0 markers in 46 min; routed abstract's obstructions copied onto the bank master
+flat-3,sargasso_mje,flat,0.016,,-0.010,,,,,flat timing on eco-5 and so-bank-2 netlists: func SS pass; func FF register-to-register hold -9.8 ps (scan input in the top); shift pass; across partition edges +3.5 ps hold at worst
+so-top-2,sargasso_mje,signoff,0.016,0.000,-0.010,,0,5691,37457,whole sign-off run on eco-5: FAIL (27 passed; ir: VDD 2.70% VSS 3.10%; slack: hold -9.8 ps at FF on one scan path in the top); clocks; electrical and macros pass

@@ -1,67 +1,167 @@
-Routing of the top level
-========================
+Routing, ECO and sign-off of the top level
+==========================================
 
-The top is routed by the shared stages (``make sargasso_mje-final``): global route with timing and
-antenna repair, detailed route, fill, the ECO stage on extracted parasitics, then the final DEF,
-netlist, SPEF for each corner and the stream merged with the partitions' own stream. Top signals use
-M2 to M7. The clock stage leaves routing obstructions on M1 to M6 over each partition, but for a
-1 um strip along its pin edge, so that top wiring crosses a partition on M7 alone. M8 and M9 carry
-only the supply mesh that the floorplan built.
+The top is taken from its placed database to GDS by ``make sargasso_mje-final
+sargasso_mje-views``: clock tree, global route with timing and antenna repair,
+detailed route, fill, the ECO stage on extracted parasitics, the database made
+again with the routed partition's abstract, then the final DEF, netlist, SPEF for
+each corner, the stream merged with the partitions' own stream, and the top's own
+timing views. Top signals use M2 to M7; M8 and M9 carry only the supply mesh. The
+clock stage leaves routing obstructions on M1 to M6 over each partition but for a
+1 um strip along its pin edge, so that top wiring crosses a partition on M7 alone.
 
-Global route
-------------
+Every figure below comes from the rebuild from synthesis of this pass, on 8
+threads for the stages after placement (flow of commit 7bcc772 up to the first
+ECO, the later commits for the second).
 
-The global route of the placed and clocked top (``build/sargasso_mje/reports/grt_congestion.rpt``)
-has no overflow on any layer::
+Clock tree and global route
+---------------------------
+
+The clock stage balanced the taps of the trunk against the insertion delay of
+the partition's early view (``build/sargasso_mje/logs/cts.log``)::
+
+    clock: registers' mean arrival 405.5 ps, partition insertion 204.1 ps
+    clock: tap target 201.3 ps
+    clock: u_bank0/clk at 204.4 ps (slow), 115.5 ps (fast)
+    clock: u_bank1/clk at 203.6 ps (slow), 114.7 ps (fast)
+    clock: u_bank2/clk at 201.3 ps (slow), 119.2 ps (fast)
+    clock: u_bank3/clk at 200.5 ps (slow), 118.4 ps (fast)
+
+Global route (``grt_congestion.rpt``), no overflow on any layer::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              373811        128004           34.24%             0 /  0 /  0
-    M3              500496        268295           53.61%             0 /  0 /  0
-    M4              381989         83520           21.86%             0 /  0 /  0
-    M5              400664        159846           39.90%             0 /  0 /  0
-    M6              292184         36697           12.56%             0 /  0 /  0
-    M7              310357         34362           11.07%             0 /  0 /  0
-    Total          2259501        710724           31.45%             0 /  0 /  0
+    M2              264269         99131           37.51%             0 /  0 /  0
+    M3              380317        198771           52.26%             0 /  0 /  0
+    M4              377161         94564           25.07%             0 /  0 /  0
+    M5              404338        165363           40.90%             0 /  0 /  0
+    M6              329749         50530           15.32%             0 /  0 /  0
+    M7              355382         75800           21.33%             0 /  0 /  0
+    Total          2111216        684159           32.41%             0 /  0 /  0
 
-The obstructions take 11% of the M2 tracks against the first congestion estimate of placement
-(419,289 before, 373,811 after). After repair on global-route parasitics the stage gives
-(``grt_metrics.txt``):
-
-=============================== ========= =========
-figure                           slow      fast
-=============================== ========= =========
-setup WNS (ns)                   +0.005    +0.238
-hold WNS (ns)                    +0.024    +0.005
-=============================== ========= =========
-
-The worst setup path runs from ``jr_tready`` into the enable of the journal output's clock gate,
-whose clock pin sits 181 ps ahead of the registers' mean arrival, from which the port's 647 ps
-count. Nineteen scan-enable pins in the eviction FIFO and reply station of bank 1 have slews of up
-to 335 ps against 320, which the ECO stage repairs on extracted parasitics::
-
-    u_evict_merge/g_bank[1].u_fifo/entry_value[248]$_DFF_P_/SE  320.00  334.78  -14.78 (VIOLATED)
+After repair on global-route parasitics (``grt_metrics.txt``): setup +0.002 ns at
+SS, hold +0.010 ns at FF, 41,802 cells, and 25 slew misses of up to 8 ps, on a
+write-enable fan-out in ``u_dirty`` and one request-station net, which grew with
+the 455 hold buffers of the stage.
 
 Detailed route
 --------------
 
-A trial on the earlier placement, with three threads, ended its first pass with 15,453 markers
-after 22 minutes. The run on the current placement, with five threads, took 16, 21 and 17 minutes
-for its first three passes::
+Clean after seven passes in 42 minutes (13,164, 1,537, 895, 14, 2, 2, 0 markers),
+with no antenna violation.
 
-    [INFO DRT-0199]   Number of violations = 17307.
-    [INFO DRT-0199]   Number of violations = 2839.
-    [INFO DRT-0199]   Number of violations = 2267.
+First ECO (eco-4) and its sign-off run (so-top-1)
+-------------------------------------------------
 
-The markers of the third pass are spread over M2 to M4, the usual kinds of a pass in progress::
+The ECO stage read the partition's routed views and parasitics extracted from the
+filled database (``build/sargasso_mje/logs/eco.log``)::
 
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V6
-    Metal Spacing       17     42      0    494      0     52      0      6      0
-    Short                0     84      4    120      0     21      0      5      0
-    eolKeepOut           0    594      0    175      0    151      0     12      0
+    eco: slow setup 11.7 ps, hold 11.2 ps
+    eco: fast setup 237.2 ps, hold -2.3 ps
+    eco: setup 11.7 ps, hold -2.3 ps, 49 slew and capacitance misses
 
-Not checked here
-----------------
+Hold at FF was short on paths from a partition's outputs into the top's reply
+stations, where the routed partition's view gives a faster clock-to-output than
+the early view that the top was built on. The repair (slew, then setup below
+zero and hold below 3 ps) added 3 slew buffers and 41 hold buffers. Its
+incremental route stopped after 25 minutes on DRT-1231, a pin of an unchanged
+flop with no access point inside the router's work region, as in the earlier
+pass::
 
-The later passes, fill, the ECO stage, the stream and the sign-off run had not ended when this
-record was written. Their figures are in ``build/sargasso_mje/reports`` and
-``build/sargasso_mje/signoff_physical`` (or ``build/sargasso_mje/signoff`` for a whole run).
+    [ERROR DRT-1231] Pin u_evict_merge/g_bank\[0\].u_fifo/entry_value\[119\]$_DFF_P_/SI does not have access point
+
+A fresh session then took up every signal wire and routed the top again on the
+kept guides: clean after seven passes in 47 minutes (12,787, 1,539, 974, 30, 3, 3,
+0 markers). The earlier pass had tried the same inside the stopped session and
+stalled at 753 markers.
+
+``signoff run signoff/sargasso_mje.toml -j 8 --record`` on that database (52
+minutes) ended ``SIGNOFF FAIL sargasso_mje: 25 passed; failed: macros, ir,
+clocks, electrical``. Passed: lock, design, bench (15 runs), coverage (99.25% of
+lines, 99.11% of branches), mutants (29 of 30, 19 of 20), gatesim (22 of 22),
+size (37,457 cells), equiv, rtl, structure, crossings, placement, grid, routing
+(0 router violations), power (138.87 mW, of which 127.6 mW in the partitions and
+SRAMs), drc (0 judged markers), lvs, corners, parasitics, slack (setup +0.011105
+ns at SS, hold +0.000565 ns at FF), sdc, constrained, exceptions, levels (117,908
+cells over both levels), goals. The failures::
+
+    fail lef/mje_bank: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+    fail drop/VDD: 2.695 % (at most 2), 18.9 mV at u_dirty/g_file[1].u_file/u_counts/u_macro (149.17, 217.824)
+    fail drop/VSS: 3.0939 % (at most 2), 21.7 mV at u_dirty/g_file[1].u_file/u_counts/u_macro (149.17, 217.44)
+    fail slew/func/TT: 121.68 ps (at most 60), u_dirty/g_file[0].u_file/u_queue/position[6]$_SDFF_PN0_/CLK; 51 of 6256 pins over
+    fail slew/func/SS: 29 pins over; worst g_row[1].u_request/_216_/Y 0.3358 ns (at most 0.32), g_row[1].u_request/_290_/Y 0.3316 ns (at most 0.32)
+    fail slew/func/FF: 21 pins over; worst u_evict_merge/g_bank[0].u_fifo/g_entry[0].u_gate/SE 0.328 ns (at most 0.32), ...
+
+Causes, each read from the database and the reports:
+
+- macros: the top was floorplanned on the early abstract, and the routed
+  partition's abstract adds SLVTN and SLVTP obstructions over its core, from the
+  SLVT filler cells of its fill. Pins and routing obstructions are equal
+  (``scripts/compare_abstracts.py``).
+- clocks: the two leaf nets of 25 registers that each also took both clock pins
+  of a dirty-count memory (``clknet_leaf_21_clk_regs``, ``clknet_leaf_44_clk_regs``);
+  every pin over the limit is on one of them.
+- electrical: slews that the reroute moved by a few percent after a repair to
+  the limit itself.
+- ir: the lowest voltages are at the four partitions (13.5 to 18.5 mV of drop)
+  and the two dirty-count memories; the average drop is 5.5 mV. A trial on a copy
+  of the database with the M8 and M9 straps widened from 1.6 to 6.4 um (run
+  ir-trial-1, ``signoff --only ir``) read VDD under 2% and VSS at 2.334%
+  (16.3 mV at the same memory). That width breaks the kit's 2 um maximum for M8
+  and M9 (rules M8.W.5, M9.W.5), so the trial is not kept; it shows that the mesh
+  carries part of the drop and the rest lies lower, and that the VSS rail, with
+  four rows of bumps against five for VDD, has less margin. The grid is a
+  floorplan matter: more M8 and M9 straps of at most 2 um, denser M7 straps over
+  the partitions and the SRAMs, or a bump plan with VSS rows nearer the north
+  edge. Not done in this pass.
+
+Flat timing on the same netlists (``make flat-timing``) read hold at FF across a
+partition edge at -4.5 ps (``u_bank1/st_ecc_corrected`` into
+``g_station[1].u_reply``), where the top's timing with the partition's Liberty
+view read +0.6 ps.
+
+Second ECO (eco-5)
+------------------
+
+The ECO stage was run again from the filled database with the repairs that so-top-1 asked for
+(``flow/sargasso_mje/eco.tcl``):
+
+- each of the six SRAM clock pins of the top got a clock buffer of its own, of its leaf driver's
+  size and fed from that driver's input, so that it stays one tree level deep
+  (``clock_macro_1`` to ``clock_macro_6``);
+- ``repair_design -slew_margin 10 -cap_margin 10``: 35 slew misses against the tenth-in-hand limit,
+  6 cells resized and 12 buffers;
+- ``repair_timing`` to 5 ps of setup and 10 ps of hold: 348 hold buffers, no setup miss.
+
+The route took up every signal wire from the start (the Makefile's ECO recipe for the top) and was
+clean after seven passes in 46 minutes (12,856, 1,456, 881, 15, 3, 3, 0 markers). Then the bank
+master in the top's database took the two obstructions (SLVTN, SLVTP) that the routed abstract adds
+(``flow/lib/block_masters.tcl``). A first form of that step, which made the database again from its
+DEF, flattened the hierarchy, and the SPEF written from it named 3,000 pins that its reader could
+not find; it was replaced before the sign-off run.
+
+Sign-off run so-top-2
+---------------------
+
+``signoff run signoff/sargasso_mje.toml -j 8 --record`` on the second ECO's database (53 minutes,
+part of it beside the project's own checks) ended::
+
+    SIGNOFF FAIL sargasso_mje (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The repairs of the second ECO held: clocks (16 of 16; clock slew 41 ps at worst, skew 66 ps, port
+skew 14 ps, mean latency 396 ps at SS), electrical (13 of 13), macros (15 of 15). Also passed:
+lock, design, bench, coverage (99.25% and 99.11%), mutants (29 of 30, 19 of 20), gatesim (22 of
+22), size, equiv, rtl, structure, crossings, placement, grid, routing (0 router violations), power
+(138.91 mW), drc (0 judged markers), lvs, corners, parasitics, sdc, constrained, exceptions, levels
+(117,908 cells over both levels), goals. Setup is +0.01625 ns at SS. The failures::
+
+    fail hold/func/TT: -0.000612 ns (at least 0), u_journal/u_stream/jr_tdata[20]$_DFF_P_/QN to g_row[0].u_request/uh_set[2]$_DFF_P_/SI; 1 of 13914 endpoints miss
+    fail hold/func/FF: -0.009768 ns (at least 0), u_journal/u_stream/jr_tdata[20]$_DFF_P_/QN to g_row[0].u_request/uh_set[2]$_DFF_P_/SI; 2 of 13914 endpoints miss, by 0.01182 ns in all
+    fail hold/shift/TT and hold/shift/FF: the same path and figures
+    fail drop/VDD: 2.6959 % (at most 2), 18.9 mV at u_dirty/g_file[1].u_file/u_counts/u_macro (149.17, 217.824)
+    fail drop/VSS: 3.0956 % (at most 2), 21.7 mV at u_dirty/g_file[1].u_file/u_counts/u_macro (149.17, 217.44)
+
+The hold miss is the one that flat timing found (``runs/flat_timing.rst``): a scan path inside the
+top whose two registers' clock arrivals moved apart when the ECO rerouted every wire, clock nets
+included, after repairing hold on the earlier wires. Its fix, a hold buffer on that net in a routed
+ECO, and the grid change for the IR drop (DR-14 of the review table) were not made in this pass.
+Both are rows of ``signoff/pending``.
