@@ -11,8 +11,9 @@ clock stage leaves routing obstructions on M1 to M6 over each partition but for 
 1 um strip along its pin edge, so that top wiring crosses a partition on M7 alone.
 
 Every figure below comes from the rebuild from synthesis of this pass, on 8
-threads for the stages after placement (flow of commit 7bcc772 up to the first
-ECO, the later commits for the second).
+threads for the stages after placement: the stages through fill on the flow of
+commit 5d41be0, the first ECO (eco-4) on that of 7bcc772, the second (eco-5) on
+those of 2d2e01d and f8b3471.
 
 Clock tree and global route
 ---------------------------
