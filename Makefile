@@ -229,10 +229,18 @@ $(BANK)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # The kit ships no layout for its SRAMs, which stay empty cells in the stream.
-$(BANK)/final.gds: $(BANK)/final.def $(BANK)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mje_bank -rd in_def=$(BANK)/final.def \
-		-rd in_files="$(BANK_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BANK)/klayout.lyt \
-		-rd layer_map= -r $(BANK_FLOW_HOME)/util/def2stream.py > $(BANK)/logs/stream.log 2>&1 || (tail $(BANK)/logs/stream.log; exit 1)
+# Streams carry no time stamps (flow/lib/gds_rewrite.py), so that one database always gives the same
+# bytes. Arguments: design, level folder, cells whose layout may be empty, input streams, output.
+define stream_gds
+	GDS_ALLOW_EMPTY='$(3)' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+		-rd in_files="$(4)" -rd seal_file= -rd out_file=$(5).stamped -rd tech_file=$(2)/klayout.lyt \
+		-rd layer_map= -r $(BANK_FLOW_HOME)/util/def2stream.py > $(5).log 2>&1 || (tail $(5).log; exit 1)
+	klayout -zz -rd source=$(5).stamped -rd target=$(5) -r flow/lib/gds_rewrite.py >> $(5).log 2>&1
+	rm $(5).stamped
+endef
+
+$(BANK)/final.gds: $(BANK)/final.def $(BANK)/klayout.lyt flow/lib/gds_rewrite.py
+	$(call stream_gds,mje_bank,$(BANK),fakeram.*,$(BANK_GDS),$@)
 
 mje_bank-cts: $(BANK)/cts.odb
 mje_bank-grt: $(BANK)/grt.odb
@@ -325,16 +333,16 @@ $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 		$(foreach macro,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(BANK)/mje_bank.lef
 
 # The partitions' own stream fills their cells. The kit ships no layout for its SRAMs, which stay empty.
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK)/final.gds
-	GDS_ALLOW_EMPTY='fake(ram|regfile).*' klayout -zz -rd design_name=sargasso_mje -rd in_def=$(TOP)/final.def \
-		-rd in_files="$(BANK_GDS) $(BANK)/final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
-		-rd layer_map= -r $(BANK_FLOW_HOME)/util/def2stream.py > $(TOP)/logs/stream.log 2>&1 || (tail $(TOP)/logs/stream.log; exit 1)
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK)/final.gds flow/lib/gds_rewrite.py
+	$(call stream_gds,sargasso_mje,$(TOP),fake(ram|regfile).*,$(BANK_GDS) $(BANK)/final.gds,$@)
 
 # the top's own timing views and abstract, one corner a session
 TOP_VIEWS := $(TOP)/sargasso_mje.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/sargasso_mje_$(corner).lib)
-$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP_SPEF) flow/lib/views.tcl
+$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP_SPEF) $(TOP)/views.sdc flow/lib/views.tcl
 	for corner in $(TOP_CORNERS); do \
-		CORNERS=$$corner $(TOP_RUN) -log $(TOP)/logs/views_$$corner.log flow/lib/views.tcl || exit 1; done
+		CORNERS=$$corner LEVEL=sargasso_mje BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(TOP)/views.sdc THREADS=$(TOP_THREADS) \
+		$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP)/logs/views_$$corner.log flow/lib/views.tcl \
+		|| exit 1; done
 
 sargasso_mje-cts: $(TOP)/cts.odb
 sargasso_mje-grt: $(TOP)/grt.odb
@@ -347,58 +355,99 @@ sargasso_mje-views: $(TOP_VIEWS)
 sargasso_mje-route-image: $(TOP)/final.gds
 	klayout -b -r flow/lib/route_image.py -rd gds=$< -rd out=runs/sargasso_mje_route.png
 
-# Hand-off views of the routed bank, written from its budget SDC. That is the functional SDC with the
-# clock port left undriven, since write_timing_model would count the driving cell into every arc.
-$(BANK)/mje_bank.sdc: $(BANK_SDC)
-	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.tmp
-	grep -q -- '-no_clocks' $@.tmp
+# Timing views are written from the functional SDC without its driving cells, since write_timing_model
+# counts a port's driving cell into every arc from that port.
+$(BUILD_DIR)/%/views.sdc: constraints/%.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.tmp
+	! grep -q 'set_driving_cell' $@.tmp
 	mv $@.tmp $@
 
 BANK_SPEF := $(foreach corner,slow fast typical,$(BANK)/mje_bank_$(corner).spef)
 $(BANK_SPEF) &: $(BANK)/final.odb flow/lib/extract.tcl
 	SOURCE_DB=$(BANK)/final.odb SPEF_FILES="$(BANK_SPEF)" $(BANK_RUN) -log $(BANK)/logs/views_extract.log flow/lib/extract.tcl
 
-$(BANK)/abstract.sum: $(BANK)/final.odb $(BANK)/mje_bank.sdc $(BANK_SPEF) $(FLOW_LIB) flow/lib/views.tcl FORCE
+$(BANK)/abstract.sum: $(BANK)/final.odb $(BANK)/views.sdc $(BANK_SPEF) $(FLOW_LIB) flow/lib/views.tcl FORCE
 	$(hash_inputs)
 
 $(BANK_VIEWS) $(BANK)/mje_bank.v &: $(BANK)/abstract.sum
 	for corner in slow fast typical; do \
-		CORNERS=$$corner LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(BANK)/mje_bank.sdc THREADS=$(BANK_THREADS) \
+		CORNERS=$$corner LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(BANK)/views.sdc THREADS=$(BANK_THREADS) \
 		$(OPENROAD) -exit -no_init -threads $(BANK_THREADS) -log $(BANK)/logs/views_$$corner.log \
 		flow/lib/views.tcl || exit 1; done
 
 # the early set, from the bank's clock-tree database, one corner a session
-$(BANK_EARLY_VIEWS) &: $(BANK)/cts.odb $(BANK)/mje_bank.sdc $(FLOW_LIB) flow/lib/views.tcl
+$(BANK_EARLY_VIEWS) &: $(BANK)/cts.odb $(BANK)/views.sdc $(FLOW_LIB) flow/lib/views.tcl
 	for corner in slow fast typical; do \
 		CORNERS=$$corner VIEW_STAGE=cts VIEW_DIR=$(EARLY_VIEW_ROOT)/mje_bank LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) \
-		SDC_FILE=$(BANK)/mje_bank.sdc THREADS=$(BANK_THREADS) $(OPENROAD) -exit -no_init -threads $(BANK_THREADS) \
+		SDC_FILE=$(BANK)/views.sdc THREADS=$(BANK_THREADS) $(OPENROAD) -exit -no_init -threads $(BANK_THREADS) \
 		-log $(BANK)/logs/early_views_$$corner.log flow/lib/views.tcl || exit 1; done
 
 mje_bank-early: $(BANK_EARLY_VIEWS)
 
-mje_bank-abstract: $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(BANK)/mje_bank.sdc $(BANK)/final.gds
+mje_bank-abstract: $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(BANK)/views.sdc $(BANK)/final.gds
 
 runs/mje_bank_route.png: $(BANK)/final.gds flow/lib/route_image.py
 	klayout -b -r flow/lib/route_image.py -rd gds=$(BANK)/final.gds -rd out=$@
 
 mje_bank-route-image: runs/mje_bank_route.png
 
-# hand-off views of both levels, copied together from the routed databases
+# hand-off views of both levels from the routed databases, with the flat timing and clock reports
 HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_timing/$(mode)_$(corner).rpt)) \
+	$(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_report/$(level)_$(corner).rpt))
 
 .PHONY: handoff signoff
 
 handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
-	mkdir -p $(HANDOFF)/mje_bank $(HANDOFF)/sargasso_mje
+	@for report in $(HANDOFF_REPORTS); do \
+		test -f $$report || { echo "$$report is missing: run make flat-timing clock-report"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mje_bank $(HANDOFF)/sargasso_mje $(HANDOFF)/flat_timing $(HANDOFF)/clock_report
 	cp $(BANK)/final.gds $(HANDOFF)/mje_bank/mje_bank.gds
-	cp $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(BANK)/mje_bank.sdc $(HANDOFF)/mje_bank/
+	cp $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(HANDOFF)/mje_bank/
+	cp constraints/mje_bank.func.sdc constraints/mje_bank.shift.sdc $(HANDOFF)/mje_bank/
 	cp $(TOP)/final.gds $(HANDOFF)/sargasso_mje/sargasso_mje.gds
 	cp $(TOP)/final.v $(HANDOFF)/sargasso_mje/sargasso_mje.v
 	cp $(TOP_VIEWS) $(TOP_SPEF) $(HANDOFF)/sargasso_mje/
 	cp constraints/sargasso_mje.func.sdc constraints/sargasso_mje.shift.sdc $(HANDOFF)/sargasso_mje/
+	cp $(CHECKS_DIR)/flat_timing/*.rpt $(HANDOFF)/flat_timing/
+	cp $(CHECKS_DIR)/clock_report/*.rpt $(HANDOFF)/clock_report/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 
-# every level to GDS, the sign-off command on each, then the project's own checks
-signoff: handoff
-	signoff run signoff/mje_bank.toml --out $(BUILD_DIR)/signoff/mje_bank
-	signoff run signoff/sargasso_mje.toml --out $(BUILD_DIR)/signoff/sargasso_mje
-	$(MAKE) xcheck scan-flush flat-timing clock-report netlist-latency
+# each level streamed again from its final DEF must give the build's stream byte for byte
+STREAM_REPEAT := $(BUILD_DIR)/checks/stream_repeat
+
+.PHONY: stream-repeat
+
+stream-repeat: $(BANK)/final.gds $(TOP)/final.gds
+	@mkdir -p $(STREAM_REPEAT)
+	$(call stream_gds,mje_bank,$(BANK),fakeram.*,$(BANK_GDS),$(STREAM_REPEAT)/mje_bank.gds)
+	cmp $(STREAM_REPEAT)/mje_bank.gds $(BANK)/final.gds
+	$(call stream_gds,sargasso_mje,$(TOP),fake(ram|regfile).*,$(BANK_GDS) $(BANK)/final.gds,$(STREAM_REPEAT)/sargasso_mje.gds)
+	cmp $(STREAM_REPEAT)/sargasso_mje.gds $(TOP)/final.gds
+	@echo "STREAM_REPEAT pass: both levels give the same bytes from their databases"
+
+# The bank's ECO order on its filled database: nets that repair_design splits are timed with their new
+# load. ECO_PROBE_SOURCE=none shows the check failing.
+.PHONY: eco-probe
+
+eco-probe: $(BANK)/fill.odb $(BANK_ECO_SPEF)
+	@mkdir -p $(BUILD_DIR)/checks/eco_probe
+	ECO_PARASITICS=$(BANK_ECO_PARASITICS) $(BANK_RUN) -log $(BUILD_DIR)/checks/eco_probe/mje_bank.log scripts/eco_probe/eco_split_probe.tcl \
+		> /dev/null 2>&1 || (grep '^ECO_PROBE' $(BUILD_DIR)/checks/eco_probe/mje_bank.log; exit 1)
+	grep '^ECO_PROBE' $(BUILD_DIR)/checks/eco_probe/mje_bank.log
+
+# Every level to GDS, the sign-off command on each, the project's own checks and the hand-off. Every
+# step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
+	status=0; \
+	signoff run signoff/mje_bank.toml --out $(BUILD_DIR)/signoff/mje_bank $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/sargasso_mje.toml --out $(BUILD_DIR)/signoff/sargasso_mje $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks xcheck scan-flush flat-timing clock-report netlist-latency stream-repeat eco-probe || status=1; \
+	$(MAKE) xcheck XCHECK_NETLISTS="$(TOP)/final.v $(BANK)/final.v" CHECKS_DIR=$(BUILD_DIR)/checks/netlist || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

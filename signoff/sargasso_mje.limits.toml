@@ -2,7 +2,7 @@
 # Limits from the specification; paths and lists that follow the implementation stay in signoff/sargasso_mje.toml.
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the planned 16,000 cells of the top's own logic
+cells = 32000                  # twice the first estimate of 16,000 cells for the top's own logic; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail; each bank has the other 1.0%

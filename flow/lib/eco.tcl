@@ -37,6 +37,51 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   exit
 }
 
+# Each buffer or inverter that drives a pin over the slew limit on the extracted figures is given at
+# least twice its drive. repair_design estimates wires from placement or wire load and misses such
+# nets, and the sizing changes no wire, so the nets keep their extracted parasitics.
+proc size_slew_drivers {} {
+  sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set upsized {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(.+)$} $cell -> kind size flavour]} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[lsearch -exact $upsized $name] >= 0} {
+        continue
+      }
+      foreach larger {3 4 5 6 8 10 12} {
+        if {$larger < 2 * $size} {
+          continue
+        }
+        set candidates [get_lib_cells -quiet */${kind}x${larger}*_ASAP7_75t_$flavour]
+        if {[llength $candidates]} {
+          set target [get_name [lindex $candidates 0]]
+          replace_cell $inst $target
+          lappend upsized $name
+          puts "eco: $name $cell to $target for [get_full_name $pin]"
+          break
+        }
+      }
+    }
+  }
+}
+
 # cells as they stand, to find what the repair added, resized or moved
 set block [ord::get_db_block]
 remove_fillers

@@ -52,45 +52,7 @@ foreach inst [$block getInsts] {
 # APB registers to all four partitions, which the extracted parasitics put at 320 to 328 ps (run
 # so-top-3). Each buffer or inverter that drives a pin over the limit on the extracted figures is
 # given at least twice its drive here.
-sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set upsized {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [get_cells -of_objects $driver]
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(.+)$} $cell -> kind size flavour]} {
-      continue
-    }
-    set name [get_full_name $inst]
-    if {[lsearch -exact $upsized $name] >= 0} {
-      continue
-    }
-    foreach larger {3 4 5 6 8 10 12} {
-      if {$larger < 2 * $size} {
-        continue
-      }
-      set candidates [get_lib_cells -quiet */${kind}x${larger}*_ASAP7_75t_$flavour]
-      if {[llength $candidates]} {
-        set target [get_name [lindex $candidates 0]]
-        replace_cell $inst $target
-        lappend upsized $name
-        puts "eco: $name $cell to $target for [get_full_name $pin]"
-        break
-      }
-    }
-  }
-}
+size_slew_drivers
 
 # From here on, nets that the repair changes are estimated from placement, and the others keep their
 # extracted parasitics. Without a source, a net that repair_design split kept its extracted wire: a
