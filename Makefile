@@ -438,16 +438,32 @@ eco-probe: $(BANK)/fill.odb $(BANK_ECO_SPEF)
 		> /dev/null 2>&1 || (grep '^ECO_PROBE' $(BUILD_DIR)/checks/eco_probe/mje_bank.log; exit 1)
 	grep '^ECO_PROBE' $(BUILD_DIR)/checks/eco_probe/mje_bank.log
 
-# Every level to GDS, the sign-off command on each, the project's own checks and the hand-off. Every
-# step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# Every level to GDS, the sign-off command on each, the project's own checks and the hand-off. The
+# bank's run, whose result the top's levels check reads, goes beside the top's layout. Every step runs
+# even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+BANK_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 14
+SIGNOFF_STATUS := $(BUILD_DIR)/signoff/status
 
-signoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
+.PHONY: signoff-mje_bank signoff-sargasso_mje
+
+signoff-mje_bank: mje_bank-abstract
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/mje_bank.toml -j $(BANK_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mje_bank $(SIGNOFF_FLAGS); \
+		echo $$? > $(SIGNOFF_STATUS)/mje_bank
+
+signoff-sargasso_mje: signoff-mje_bank sargasso_mje-final sargasso_mje-views
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/sargasso_mje.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/sargasso_mje $(SIGNOFF_FLAGS); \
+		echo $$? > $(SIGNOFF_STATUS)/sargasso_mje
+
+signoff: signoff-sargasso_mje
 	status=0; \
-	signoff run signoff/mje_bank.toml --out $(BUILD_DIR)/signoff/mje_bank $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/sargasso_mje.toml --out $(BUILD_DIR)/signoff/sargasso_mje $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks xcheck scan-flush flat-timing clock-report netlist-latency stream-repeat eco-probe || status=1; \
 	$(MAKE) xcheck XCHECK_NETLISTS="$(TOP)/final.v $(BANK)/final.v" CHECKS_DIR=$(BUILD_DIR)/checks/netlist || status=1; \
 	$(MAKE) handoff || status=1; \
+	for level in $(LEVELS); do \
+		test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || { echo "signoff run of $$level failed"; status=1; }; done; \
 	exit $$status
