@@ -5,15 +5,73 @@ Flat timing across both levels
 each mode and corner: the top's final netlist linked with the bank's, the top's SPEF and each bank
 copy's SPEF read on its instance path (``read_spef -path``), the top's SDC of the mode with the trees
 declared built, so that port budgets count from the mean clock arrival as in sign-off, 5% derates and
-10% on the SRAMs, which have a typical view only. It reports the worst paths overall, the worst paths
-into and out of each bank copy, and these figures:
+10% on the SRAMs, which have a typical view only.
 
-- worst setup and hold slack overall, ports included (reported, not judged: here the mean arrival
-  that port budgets count from is taken over the registers of both levels, while sign-off, which
-  judges port paths, takes the top's own registers);
-- worst setup and hold slack from register to register, both levels' registers (judged);
-- worst setup and hold slack of paths through a partition pin (judged);
-- nets without parasitics (judged: any fails the run).
+Sign-off times each copy as a macro and leaves macros out of the mean, so its port budgets count from
+the mean arrival over the top's own registers. Once the SDC has sourced ``/opt/signoff/sdc.tcl``, the
+script takes the copies' registers and the SRAM clock pins out of that file's register list, and
+checks that no budget counts from a register inside a copy. The report's header names the register
+that each clock's budgets count from, with the mean.
+
+The kit's clock gates give their falling arc a condition, an open gate. With ``scan_en`` held at 1 in
+shift the condition holds, and OpenSTA then passes no rising edge through the gate. Sign-off reads the
+cells without that condition, and the script reads a copy of the kit's sequential libraries without it
+(``CHECKS_DIR/flat_timing/liberty/``).
+
+The report lists the worst paths overall, the worst paths into and out of each bank copy, the worst
+paths from the top's inputs and to its outputs, and these figures, all judged:
+
+- worst setup and hold slack overall, ports included;
+- worst setup and hold slack from register to register, both levels' registers;
+- worst setup and hold slack of paths through a partition pin;
+- worst setup and hold slack of paths from the top's inputs or to its outputs;
+- nets without parasitics.
+
+A slack below zero, a figure without a path or a net without parasitics fails the run
+(``FLAT_TIMING FAIL``). ``PORT_REFERENCE=all`` counts the budgets from the mean over every register
+of both levels, as the script did up to flat-7.
+
+Run flat-8, on the netlists of flat-7 (top of eco-8, bank of so-bank-3, both unchanged),
+``make flat-timing CHECKS_DIR=build/checks_r3``, reports in ``build/checks_r3/flat_timing/MODE_CORNER.rpt``:
+
+======== ======== ========== ========= ============= ============ ============== ============= ============ ============ =======
+mode     corner   setup all  hold all  setup reg.    hold reg.    setup across   hold across   setup ports  hold ports   verdict
+                  (ps)       (ps)      to reg. (ps)  to reg. (ps) the edge (ps)  the edge (ps) (ps)         (ps)
+======== ======== ========== ========= ============= ============ ============== ============= ============ ============ =======
+func     SS       +20.6      +15.8     +44.6         +15.8        +219.2         +18.0         +20.6        +24.4        pass
+func     FF       +228.3     +2.5      +431.6        +2.5         +597.3         +2.5          +228.3       +5.3         pass
+shift    SS       +802.4     +15.8     +802.4        +15.8        +5,529.0       +18.0         +5,436.2     +24.4        pass
+shift    FF       +996.3     +2.5      +996.3        +2.5         +5,715.0       +2.5          +5,684.3     +5.3         pass
+======== ======== ========== ========= ============= ============ ============== ============= ============ ============ =======
+
+Every net was annotated and no endpoint was left unconstrained. In each mode and corner the budgets
+count from the same registers as in sign-off run so-top-6, with the same mean (``clk`` 391.7 ps at SS
+and 232.2 ps at FF, ``pclk`` 129.3 and 76.4 ps). The worst port hold slack equals that run's hold
+slack in all four sessions, and the worst port setup slack its setup slack in func. The worst path
+overall and across a partition edge is still the poison report of flat-7, at +2.5 ps.
+
+The worst port path at func FF is a host update bit into the host port, with its budget counted from
+``u_apb/u_regs/u_counters/counter_reserved[3]``::
+
+    Startpoint: hu_ppn[31] (input port)                      clock network delay 217.3 ps
+    Endpoint:   u_host_port/slot_ppn[63]$_DFFE_PP_            clock network delay 249.9 ps
+    data arrival 269.7 ps, required 264.4 ps, slack +5.3 ps
+
+The worst port setup path at func FF runs from ``jr_tready`` to the journal's output clock gate
+(``u_journal/u_stream/u_output_gate``), at +228.3 ps. Flat-7 read -4.8 ps on the ``hu_ppn`` path
+because its budgets counted from ``u_bank3/u_host_queue/entries[202]``, clocked at 207.3 ps, the
+register nearest the mean of both levels (223.4 ps).
+
+In shift, flat-7 clocked no register behind a clock gate. 1,668 of the top's own registers (the
+eviction FIFOs, the journal's skid, output and last-data registers, the dirty queues) had no clock,
+7,349 endpoints were left unconstrained, which ``check_setup`` listed and no figure showed, and the
+mean that the budgets counted from was 234.9 ps at FF against sign-off's 232.2 ps. With the gates
+timed, the worst hold slack overall at shift FF is +2.5 ps (flat-7 -3.4 ps, on the ``hu_ppn[31]``
+port path), and from register to register at shift SS +15.8 ps (flat-7 +18.0 ps).
+
+The judge was run once on a wrong reference. With ``PORT_REFERENCE=all`` at func FF
+(``build/checks_r3/wrong_reference``) the ``hu_ppn[31]`` path read -4.8 ps of hold, as in flat-7, and
+the run printed ``FLAT_TIMING FAIL`` and failed the make target.
 
 Run flat-7, on the final netlists of this pass (top rebuilt from its floorplan on the grid of
 commit afddc40, with the ECO of commit 18eceee, run eco-8; bank of so-bank-3),

@@ -25,11 +25,37 @@ set sdc_file [setting SDC_FILE constraints/$top.$mode.sdc]
 set report [setting REPORT build/checks/flat_timing/${mode}_$corner.rpt]
 set macros [setting MACROS {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}]
 set path_count [setting PATH_COUNT 10]
+# registers that port budgets count from, own (the top's, as in sign-off) or all (both levels)
+set port_reference [setting PORT_REFERENCE own]
 
 foreach path [list $top_netlist $block_netlist $top_spef $block_spef $sdc_file] {
   require_file $path
 }
 file mkdir [file dirname $report]
+
+# The kit's clock gates give their falling arc a condition, an open gate. With scan_en held at 1 in shift the
+# condition holds, the timer then passes no rising edge, and no register behind a gate is clocked. Sign-off
+# reads the cells without that condition, and so does this script.
+proc open_gate_arc {path} {
+  set handle [open $path r]
+  if {[file extension $path] eq ".gz"} {
+    zlib push gunzip $handle
+  }
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    return $path
+  }
+  set copy [file dirname $::report]/liberty/[file tail [regsub {\.gz$} $path {}]]
+  file mkdir [file dirname $copy]
+  # sessions at one corner share the copy
+  set handle [open $copy.[pid] w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
 
 # cells of all three flavours at the corner, macros from their typical view
 set platform_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
@@ -42,7 +68,11 @@ foreach flavour {LVT RVT SLVT} {
     if {$files eq ""} {
       require_file $platform_dir/lib/NLDM/$name
     }
-    read_liberty [lindex $files 0]
+    if {$kind eq "SEQ"} {
+      read_liberty [open_gate_arc [lindex $files 0]]
+    } else {
+      read_liberty [lindex $files 0]
+    }
   }
 }
 foreach macro $macros {
@@ -73,7 +103,70 @@ foreach copy $copies {
 # The SDC's port budgets count from the registers' mean clock arrival (at_mean_arrival), which is measured
 # only where the tree is declared built, as sign-off does: without this, every budget counted from zero.
 set ::clock_tree_built 1
+
+# Sign-off times the top with each copy as a macro, and at_mean_arrival leaves macros out, so the mean is
+# over the top's own registers. Here sdc.tcl would count the copies' registers and every SRAM too, so once
+# the SDC has sourced it, its register list drops them.
+proc in_copy {name} {
+  foreach copy $::copy_names {
+    if {[string first "$copy/" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc own_registers_only {command code result op} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies [concat $skip $::macros]] {
+      dict for {pin corners} $pins {
+        if {![in_copy [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+
+set copy_names [lmap copy $copies {get_full_name $copy}]
+if {$port_reference eq "own"} {
+  trace add execution source leave own_registers_only
+} elseif {$port_reference ne "all"} {
+  puts "FLAT_TIMING unknown PORT_REFERENCE $port_reference"
+  puts "FLAT_TIMING FAIL"
+  exit 1
+}
 read_sdc $sdc_file
+if {$port_reference eq "own"} {
+  trace remove execution source leave own_registers_only
+}
+
+# the reference pins that the SDC's budgets took
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  lappend references $clock $pin
+}
+if {[llength $references] == 0} {
+  puts "FLAT_TIMING no port budget counts from a register"
+  puts "FLAT_TIMING FAIL"
+  exit 1
+}
+if {$port_reference eq "own"} {
+  foreach {clock pin} $references {
+    if {[in_copy $pin]} {
+      puts "FLAT_TIMING port budgets on $clock count from $pin, inside a copy"
+      puts "FLAT_TIMING FAIL"
+      exit 1
+    }
+  }
+}
 
 # Both levels have built trees, so the clocks are propagated from the top's ports to every register. The top's
 # SDC derates only its own macros, and the copies' SRAMs, with a typical view only, get the same margin here.
@@ -85,7 +178,6 @@ if {[llength $block_macros] > 0} {
   set_timing_derate -late -cell_delay [expr {1.0 + $macro_derate}] $block_macros
 }
 
-set copy_names [lmap copy $copies {get_full_name $copy}]
 puts "FLAT_TIMING $top, mode $mode, corner $corner, copies of $block: $copy_names"
 
 # report header and the run's inputs
@@ -97,6 +189,12 @@ foreach {label path} [list "top netlist" $top_netlist "block netlist" $block_net
   puts $handle [format "%-18s %s" $label $path]
 }
 puts $handle [format "%-18s %s" "block copies" $copy_names]
+puts $handle [format "%-18s %s" "port reference" "$port_reference registers"]
+foreach {clock pin} $references {
+  set line "$clock from $pin, nearest the mean arrival of [format %.1f [mean_clock_arrival $clock]] ps"
+  puts $handle [format "%-18s %s" "" $line]
+  puts "FLAT_TIMING port budgets on $line"
+}
 puts $handle ""
 close $handle
 
@@ -154,6 +252,23 @@ foreach copy $copy_names {
   }
 }
 
+# paths from and to the top's own ports
+set port_setup {}
+set port_hold {}
+foreach {side label pins} [list -from "from the inputs" [all_inputs -no_clocks] -to "to the outputs" [all_outputs]] {
+  foreach {delay list_name} {max port_setup min port_hold} {
+    set ends [find_timing_paths -path_delay $delay $side $pins -group_path_count 1 -endpoint_path_count 1]
+    foreach path_end $ends {
+      lappend $list_name [get_property $path_end slack]
+    }
+    set handle [open $report a]
+    puts $handle "Worst $delay paths $label of $top"
+    close $handle
+    report_checks -path_delay $delay $side $pins -group_path_count 3 -endpoint_path_count 1 \
+      -fields {slew cap input_pins} -digits 1 >> $report
+  }
+}
+
 # figures
 proc lowest {values} {
   set result ""
@@ -192,6 +307,8 @@ set register_setup [worst_register_slack max]
 set register_hold [worst_register_slack min]
 set edge_setup [lowest $crossing_setup]
 set edge_hold [lowest $crossing_hold]
+set port_setup [lowest $port_setup]
+set port_hold [lowest $port_hold]
 set lines [list \
   "drivers without parasitics $unannotated, partly annotated $partial" \
   "worst setup slack [slack_text $setup_slack]" \
@@ -199,7 +316,9 @@ set lines [list \
   "worst setup slack register to register [slack_text $register_setup]" \
   "worst hold slack register to register [slack_text $register_hold]" \
   "worst setup slack across a partition edge [slack_text $edge_setup]" \
-  "worst hold slack across a partition edge [slack_text $edge_hold]"]
+  "worst hold slack across a partition edge [slack_text $edge_hold]" \
+  "worst setup slack from or to a port [slack_text $port_setup]" \
+  "worst hold slack from or to a port [slack_text $port_hold]"]
 set handle [open $report a]
 foreach line $lines {
   puts $handle $line
@@ -207,12 +326,10 @@ foreach line $lines {
 }
 close $handle
 
-# The verdict: every net annotated, and no miss on a register-to-register path or on a path across a
-# partition edge. Paths from and to the top's own ports are reported, not judged: here their budgets
-# count from the mean arrival over the registers of both levels, while sign-off, which judges them,
-# counts from the top's own registers.
+# The verdict: every net annotated, and no miss on any path, ports included.
 set failed [expr {$unannotated > 0}]
-foreach value [list $register_setup $register_hold $edge_setup $edge_hold] {
+foreach value [list $setup_slack $hold_slack $register_setup $register_hold $edge_setup $edge_hold $port_setup \
+                   $port_hold] {
   if {$value eq "" || $value < 0} {
     set failed 1
   }
