@@ -28,6 +28,15 @@ LIB_FILES += $(foreach macro,$(MACROS),$(foreach corner,slow fast typical,$(LIB_
 
 libs: $(LIB_FILES)
 
+# FF cells at the low end of each pin's capacitance range, for the fast timing views. write_timing_model
+# builds every arc from the late path, which reads the high end, and the top times hold on the fast view.
+EARLY_CAP_LIBS := $(foreach name,$(filter %_FF_nldm_211120 %_FF_nldm_220122 %_FF_nldm_220123,$(LIB_NAMES)),\
+	$(LIB_CACHE)/early/$(name).lib) $(foreach macro,$(MACROS),$(LIB_CACHE)/early/$(macro)_fast.lib)
+$(EARLY_CAP_LIBS): $(LIB_CACHE)/early/%.lib: $(LIB_CACHE)/%.lib
+	@mkdir -p $(@D)
+	sed -E 's/((rise|fall)_capacitance_range) \(([^,]+), *[^)]+\)/\1 (\3, \3)/' $< > $@.tmp
+	mv $@.tmp $@
+
 # the SRAMs have a typical view only, read once for each corner under its own library name
 define macro_corner_lib
 $(LIB_CACHE)/$(1)_$(2).lib: $(PLATFORM_DIR)/lib/NLDM/$(1).lib
@@ -338,7 +347,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK)/final.gds flow/lib
 
 # the top's own timing views and abstract, one corner a session
 TOP_VIEWS := $(TOP)/sargasso_mje.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/sargasso_mje_$(corner).lib)
-$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP_SPEF) $(TOP)/views.sdc flow/lib/views.tcl
+$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP_SPEF) $(TOP)/views.sdc flow/lib/views.tcl $(EARLY_CAP_LIBS)
 	for corner in $(TOP_CORNERS); do \
 		CORNERS=$$corner LEVEL=sargasso_mje BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(TOP)/views.sdc THREADS=$(TOP_THREADS) \
 		$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP)/logs/views_$$corner.log flow/lib/views.tcl \
@@ -367,7 +376,8 @@ BANK_SPEF := $(foreach corner,slow fast typical,$(BANK)/mje_bank_$(corner).spef)
 $(BANK_SPEF) &: $(BANK)/final.odb flow/lib/extract.tcl
 	SOURCE_DB=$(BANK)/final.odb SPEF_FILES="$(BANK_SPEF)" $(BANK_RUN) -log $(BANK)/logs/views_extract.log flow/lib/extract.tcl
 
-$(BANK)/abstract.sum: $(BANK)/final.odb $(BANK)/views.sdc $(BANK_SPEF) $(FLOW_LIB) flow/lib/views.tcl FORCE
+$(BANK)/abstract.sum: $(BANK)/final.odb $(BANK)/views.sdc $(BANK_SPEF) $(FLOW_LIB) flow/lib/views.tcl \
+		$(EARLY_CAP_LIBS) FORCE
 	$(hash_inputs)
 
 $(BANK_VIEWS) $(BANK)/mje_bank.v &: $(BANK)/abstract.sum
@@ -377,7 +387,7 @@ $(BANK_VIEWS) $(BANK)/mje_bank.v &: $(BANK)/abstract.sum
 		flow/lib/views.tcl || exit 1; done
 
 # the early set, from the bank's clock-tree database, one corner a session
-$(BANK_EARLY_VIEWS) &: $(BANK)/cts.odb $(BANK)/views.sdc $(FLOW_LIB) flow/lib/views.tcl
+$(BANK_EARLY_VIEWS) &: $(BANK)/cts.odb $(BANK)/views.sdc $(FLOW_LIB) flow/lib/views.tcl $(EARLY_CAP_LIBS)
 	for corner in slow fast typical; do \
 		CORNERS=$$corner VIEW_STAGE=cts VIEW_DIR=$(EARLY_VIEW_ROOT)/mje_bank LEVEL=mje_bank BUILD_DIR=$(BUILD_DIR) \
 		SDC_FILE=$(BANK)/views.sdc THREADS=$(BANK_THREADS) $(OPENROAD) -exit -no_init -threads $(BANK_THREADS) \

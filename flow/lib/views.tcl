@@ -15,10 +15,20 @@ if {[info exists ::env(VIEW_DIR)]} {
   set view_dir $::env(VIEW_DIR)
 }
 file mkdir $view_dir
+# The model's clock-to-output arcs come from the late paths alone, and the top times hold with the fast
+# view: at FF the cells are read at the low end of their capacitance range, as early paths read them.
+if {$corner eq "fast"} {
+  set lib_cache $lib_cache/early
+}
 read_db $build_dir/$stage.odb
 read_timing_libraries
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# The top's tree reaches the copies' clk pins with 35 to 49 ps of slew at FF. The lowest gives the
+# shortest arcs, and the view is read for hold at that corner.
+if {$corner eq "fast" && $level eq "mje_bank"} {
+  set_input_transition 35 [get_ports clk]
+}
 if {$stage eq "final"} {
   read_spef $build_dir/${design}_$corner.spef
 } else {
