@@ -477,3 +477,14 @@ signoff: signoff-sargasso_mje
 	for level in $(LEVELS); do \
 		test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || { echo "signoff run of $$level failed"; status=1; }; done; \
 	exit $$status
+
+# The release bars on a build that `make signoff SIGNOFF_FLAGS=--record` has recorded: nothing may be open.
+.PHONY: release-mje_bank release-sargasso_mje release
+
+release-mje_bank:
+	signoff run signoff/mje_bank.toml --release -j $(BANK_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/release/mje_bank
+
+release-sargasso_mje: release-mje_bank
+	signoff run signoff/sargasso_mje.toml --release -j $(TOP_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/release/sargasso_mje
+
+release: release-sargasso_mje
