@@ -7,7 +7,8 @@ design work. The review worked concrete cases through the plan step by step
 and kept only faults that it could show with a failing case. Findings DR-1 to
 DR-7 come from the first reading, DR-8 to DR-11 from a second reading of
 the fixed plan, DR-12 and DR-13 from the first runs, and DR-14 and DR-15 from
-the top's first whole sign-off run, DR-16 from its later ECOs. Every fix below
+the top's first whole sign-off run, DR-16 from its later ECOs, and DR-17 to
+DR-20 from a reading of the signed-off design. Every fix below
 is part of the specification, and each row names the testbench run
 (``+test=NAME``) or sign-off run that fails if the fault comes back.
 
@@ -220,6 +221,60 @@ has been run on the RTL, and the state column gives the result.
      - Failed in so-top-2 and so-top-4 (hold) and so-top-3 (slew); passes
        in so-top-6 on the ECO of commit 18eceee (hold +5.3 ps, slew 312 ps
        at worst) and in flat-7.
+   * - DR-17
+     - Streaming the bank again from an unchanged database gave a different
+       file, since the stream carries time stamps. The top's levels check
+       then found no judged partition, and the top's power and IR analysis
+       lost the partitions' load (so-top-3).
+     - medium
+     - Both levels' streams are written again without time stamps, so one
+       database always gives the same bytes.
+     - ``make stream-repeat`` (each level streamed again from its DEF and
+       compared with ``cmp``)
+     - Two stamped streams of one bank database differ at byte 22, the
+       rewritten ones are equal (stream-1).
+   * - DR-18
+     - The bank's ECO timed the nets that its repair changed on the
+       extracted parasitics of the old nets, the fault of DR-16 at the
+       partition. It repaired nothing in the last build, but a rebuild can
+       leave it work.
+     - medium
+     - The bank's ECO follows the top's order: drivers over the slew limit
+       are sized on the extracted figures, then a placement source is set,
+       then repair runs.
+     - ``make eco-probe`` (repair_design splits the long nets of the
+       bank's filled database, and each split net must be timed with its
+       new wire)
+     - Passes with the placement source, 260 of 260 split nets
+       (eco-probe-1); without a source all 260 keep their extracted wire and
+       the probe fails.
+   * - DR-19
+     - Flat timing reported port paths without judging them, because its
+       port budgets counted from the mean clock arrival over both levels'
+       registers where sign-off counts from the top's own. At func FF it
+       read -4.8 ps of hold from ``hu_ppn`` into ``u_host_port``. In shift it
+       clocked no register behind a clock gate (1,668 registers).
+     - medium
+     - Flat timing counts the budgets from the top's own registers, reads
+       the kit's clock gates without their falling-arc condition, as
+       sign-off does, and judges every path, ports included.
+     - ``make flat-timing``
+     - Passes in flat-8 (port hold +5.3 ps at FF, equal to so-top-6); with
+       the old reference the run fails at -4.8 ps.
+   * - DR-20
+     - The bank's FF Liberty view read partition-edge hold better than flat
+       timing: +8.9 ps against +2.5 ps on the poison report of ``u_bank2``
+       into reply station 2, +6.0 ps on average over the bank's outputs.
+       The model's arcs come from the late path, which reads the high end of
+       each pin's capacitance range, and its clock pin had no slew.
+     - medium
+     - The fast views are written with the cells at the low end of their
+       capacitance range and with 35 ps of slew at the bank's clock pin,
+       the least that the top's tree delivers.
+     - ``make flat-timing`` on the rebuilt top, against the top's own hold
+       check (``signoff run signoff/sargasso_mje.toml``, check ``slack``)
+     - The fixed view reads that path at +3.6 ps against +2.5 flat and the
+       bank's outputs at +0.3 ps on average (view-2).
 
 The review also noted a budget risk that is not a fault. Edge 7 of the lookup
 path (correction, compare and way select) is estimated at about 1.0 ns of the

@@ -71,3 +71,8 @@ scan-7,sargasso_mje,checks,,,,,,,,make scan-flush-top on eco-8 netlists: 10 chai
 nl-7,sargasso_mje,checks,,,,,,,,make netlist-latency on eco-8 netlists: lookup_cycles 11 (bound 11) PASS
 xcheck-7,sargasso_mje,checks,,,,,,,,make xcheck on eco-8 and so-bank-3 netlists: PASS
 so-top-6,sargasso_mje,signoff,0.021,0.000,0.005,,0,5689,37457,whole sign-off run on eco-8 with the pending rows removed: SIGNOFF PASS (29 passed); hold +5.3 ps FF; slew 311.9 ps worst; IR 1.268/1.327% at 138.9 mW; clocks, drc, lvs, levels pass
+stream-1,mje_bank,checks,,,,,,,,bank streamed twice from the so-bank-3 DEF 3 s apart: def2stream's streams differ at byte 22 (time stamps); rewritten without time stamps (flow/lib/gds_rewrite.py) they are equal (cmp) and equal in content to the stamped one (KLayout LayoutDiff)
+eco-probe-1,mje_bank,checks,,,,,,,,scripts/eco_probe/eco_split_probe.tcl on the so-bank-3 fill database: repair_design -max_wire_length 40 split 260 nets; with the placement source all 260 are timed with their new wire (PASS); without a source all 260 keep their extracted wire (FAIL as it must)
+flat-8,sargasso_mje,flat,0.0206,,0.0025,,,,,flat timing on eco-8 and so-bank-3 netlists with port budgets counted from the top's own registers and clock gates timed in shift: every path judged; all four sessions pass; ports +5.3 ps hold at FF (as so-top-6); with the old reference (PORT_REFERENCE=all) FAIL at -4.8 ps
+view-1,mje_bank,views,,,,,,,,bank FF view of so-bank-3 against flat timing on eco-8: poison report into reply station 2 +8.9 ps in the view and +2.5 flat; bank outputs under 30 ps flat slack read +6.0 ps better in the view (+10.5 at most)
+view-2,mje_bank,views,,,,,,,,bank FF view written with cells at the low end of their capacitance range and 35 ps clock slew (commit ab41a1f): the same path +3.6 ps; bank outputs +0.3 ps on average (-1.2 to +5.8)
