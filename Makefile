@@ -488,3 +488,21 @@ release-sargasso_mje: release-mje_bank
 	signoff run signoff/sargasso_mje.toml --release -j $(TOP_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/release/sargasso_mje
 
 release: release-sargasso_mje
+
+# worst setup path at SS and worst hold path at FF of both levels' sign-off runs and of flat timing,
+# as excerpts for runs/excerpts
+EXCERPT = python3 scripts/report_excerpts.py
+.PHONY: excerpts
+
+excerpts:
+	@mkdir -p runs/excerpts
+	for level in $(LEVELS); do for mode in func shift; do \
+		$(EXCERPT) $(BUILD_DIR)/signoff/$$level/timing/$$mode/SS/setup.rpt runs/excerpts/$${level}_$${mode}_setup_ss.rpt \
+			--type max --title "$$level, $$mode, SS, worst setup path in sign-off" || exit 1; \
+		$(EXCERPT) $(BUILD_DIR)/signoff/$$level/timing/$$mode/FF/hold.rpt runs/excerpts/$${level}_$${mode}_hold_ff.rpt \
+			--type min --title "$$level, $$mode, FF, worst hold path in sign-off" || exit 1; done; done
+	for mode in $(FLAT_MODES); do \
+		$(EXCERPT) $(CHECKS_DIR)/flat_timing/$${mode}_slow.rpt runs/excerpts/flat_$${mode}_setup_ss.rpt --unit ps \
+			--type max --title "both levels flat, $$mode, SS, worst setup path" || exit 1; \
+		$(EXCERPT) $(CHECKS_DIR)/flat_timing/$${mode}_fast.rpt runs/excerpts/flat_$${mode}_hold_ff.rpt --unit ps \
+			--type min --title "both levels flat, $$mode, FF, worst hold path" || exit 1; done
