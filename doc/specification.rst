@@ -610,16 +610,132 @@ Size budget
      - 48,000
      - four 256x64
    * - ``sargasso_mje``, own logic
-     - 16,000
+     - 37,457
      - 32,000
      - two 256x128, two 128x64
    * - Design
-     - 112,000
+     - 133,457
      - 
      - 20
 
-The cell counts are estimates, and the ceiling of each level is twice its
-estimate. The largest flop groups follow from the widths.
+The bank's figure is an estimate. The top's figure is its corrected plan, which
+replaces the first estimate of 16,000 cells and is the synthesised size of its
+own logic on the frozen RTL. Each ceiling is twice the first estimate of its
+level and is the one set in the sign-off limits, whose size check allows 1.5
+times the ceiling. The top's count in sign-off, 34,660 cells, equals the cells
+of its final netlist less the buffers and tie cells. It is over the ceiling of
+32,000 and within the 48,000 that the check allows.
+
+The planned size of the top by unit is given in the following table. Cells and
+flops are counted in the synthesised netlist of run synth-4
+(``build/sargasso_mje/synth.v``, RTL and flow of commit 05f4bdf), in which every
+unit keeps its own module. The last column leaves out buffers and tie cells.
+The final netlist of ECO eco-8, on which sign-off run so-top-6 ran
+(``build/sargasso_mje/final.v``), was counted by the unit prefix of its instance
+names and gives the same figure as that column in every unit. Both counts were
+made with ``python3 scripts/unit_cells.py build/sargasso_mje/synth.v
+build/sargasso_mje/final.v`` (run units-1). Synthesis was not run again for
+them. The unit figures of the first synthesis (run synth-1) were taken on
+earlier RTL and are replaced by these.
+
+.. list-table:: Top's own logic by unit
+   :header-rows: 1
+   :widths: 34 26 12 10 18
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Without buffers and tie cells
+   * - Writeback search over the 1,024 pending bits
+     - ``u_dirty/u_search``
+     - 8,617
+     - 1,092
+     - 7,914
+   * - Dirty count files and operation queues
+     - the rest of ``u_dirty``
+     - 4,799
+     - 546
+     - 4,363
+   * - Journal packer
+     - ``u_journal/u_packer``
+     - 5,005
+     - 464
+     - 4,480
+   * - CRC-32C
+     - ``u_journal/u_buffers/u_crc``
+     - 1,775
+     - 68
+     - 1,696
+   * - Page buffers
+     - the rest of ``u_journal/u_buffers``
+     - 1,132
+     - 101
+     - 1,033
+   * - Journal stream
+     - ``u_journal/u_stream``
+     - 1,192
+     - 403
+     - 1,130
+   * - Eviction merge with its receive buffers
+     - ``u_evict_merge``
+     - 5,294
+     - 1,200
+     - 4,960
+   * - APB bus port, registers and counters
+     - ``u_apb``
+     - 3,537
+     - 639
+     - 3,202
+   * - Update ports, host and GC
+     - ``u_host_port``, ``u_gc_port``
+     - 1,964
+     - 302
+     - 1,860
+   * - Order compare between the update ports
+     - ``u_order``
+     - 263
+     - 8
+     - 261
+   * - Lookup port
+     - ``u_lookup_port``
+     - 1,451
+     - 399
+     - 1,376
+   * - Request and reply crossbars
+     - ``u_request_xbar``, ``u_reply_xbar``
+     - 676
+     - 206
+     - 650
+   * - Stations, two request and four reply
+     - ``g_row[*].u_request``, ``g_station[*].u_reply``
+     - 1,706
+     - 816
+     - 1,700
+   * - Reset synchroniser and reset tree
+     - ``u_reset_sync``, ``u_reset_tree``
+     - 21
+     - 6
+     - 13
+   * - Initialisation flag and event counts
+     - ``sargasso_mje`` itself
+     - 25
+     - 6
+     - 22
+   * - Total
+     - 
+     - 37,457
+     - 6,256
+     - 34,660
+
+The top came out at 2.3 times its first estimate, which was made for the level
+as a whole without a split by unit. The writeback search alone takes 8,617
+cells, more than half of that estimate, and together with the journal packer
+and the eviction merge it takes 18,916 cells, more than the whole estimate.
+Every function of the top is as specified, and nothing was cut or padded to
+meet the estimate.
+
+The largest flop groups follow from the widths.
 
 .. list-table:: Flop storage from the widths
    :header-rows: 1
@@ -690,6 +806,6 @@ bench with the sign-off command's seed (run fn-d7):
    * - Lookup latency (``FIGURE lookup_cycles``)
      - 11 cycles, every bank
 
-The top's own logic is 2.3 times the planned 16,000 cells (see the run
-records of the first synthesis); the function is as planned, and nothing was
-cut or padded to meet the estimate.
+The top's own logic is 2.3 times the first estimate of 16,000 cells. Its
+corrected plan by unit is given in the section "Size budget". The function is
+as planned, and nothing was cut or padded to meet the estimate.

@@ -76,3 +76,4 @@ eco-probe-1,mje_bank,checks,,,,,,,,scripts/eco_probe/eco_split_probe.tcl on the 
 flat-8,sargasso_mje,flat,0.0206,,0.0025,,,,,flat timing on eco-8 and so-bank-3 netlists with port budgets counted from the top's own registers and clock gates timed in shift: every path judged; all four sessions pass; ports +5.3 ps hold at FF (as so-top-6); with the old reference (PORT_REFERENCE=all) FAIL at -4.8 ps
 view-1,mje_bank,views,,,,,,,,bank FF view of so-bank-3 against flat timing on eco-8: poison report into reply station 2 +8.9 ps in the view and +2.5 flat; bank outputs under 30 ps flat slack read +6.0 ps better in the view (+10.5 at most)
 view-2,mje_bank,views,,,,,,,,bank FF view written with cells at the low end of their capacitance range and 35 ps clock slew (commit ab41a1f): the same path +3.6 ps; bank outputs +0.3 ps on average (-1.2 to +5.8)
+units-1,sargasso_mje,synth,,,,,,,37457,scripts/unit_cells.py on the synth-4 netlist (RTL of 05f4bdf) and the eco-8 final netlist: top own logic by unit; without buffers and tie cells both give 34660 (as so-top-6)
