@@ -7,7 +7,13 @@ four placed copies of the bank partition ``mje_bank``. It connects to the host
 write path and the GC relocation path (update ports), the read path's map
 lookup (lookup port), the flash write DMA (journal stream), the map writeback
 logic (writeback port) and the controller's APB3 bus. The ports and registers
-are specified in the document *Sargasso-MJE interface*.
+are specified in the document *Sargasso-MJE interface*, and the floorplan,
+clocking and budgets in the document *Sargasso-MJE specification*.
+
+Each figure below names the run that made it, as the run records name it.
+Figures of the top come from its database of run eco-8, signed off in run
+so-top-6, and figures of the partition from the database signed off in run
+so-bank-3.
 
 Clocks and resets
 =================
@@ -38,7 +44,10 @@ Clocks and resets
        It resets only the APB interface.
 
 The two resets need no sequence between them. Either can be asserted alone
-while the other domain runs. In the shift mode both clocks run at 10 ns.
+while the other domain runs. The block's constraints bound the delay from each
+reset port to the synchronisers of both domains to one ``clk`` period and
+check no removal, so the release may arrive at any phase of either clock. In
+the shift mode both clocks run at 10 ns.
 
 Bring-up
 ========
@@ -70,11 +79,13 @@ next one.
 Port timing
 ===========
 
-The budgets below are the delays outside the block, measured from the mean
-clock arrival at the block's port registers. The inside budget is the period
-less the 35 ps setup uncertainty and the outside delay. The minimum outside
-delay is 0 on all ports. Inputs are timed with a ``BUFx4_ASAP7_75t_R``
-driver and outputs with a 4 fF load.
+The budgets below are the delays outside the block. They are measured from the
+mean clock arrival over the block's own registers, which sign-off puts at
+391.7 ps at SS and 232.2 ps at FF on ``clk``, and at 129.3 ps and 76.4 ps on
+``pclk`` (run so-top-6). The inside budget is the period less the 35 ps setup
+uncertainty and the outside delay. The minimum outside delay is 0 on all ports.
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF
+load.
 
 .. list-table:: Port budgets in the functional mode
    :header-rows: 1
@@ -110,16 +121,30 @@ driver and outputs with a 4 fF load.
      - 10,000 ps
      - 4,000 ps
      - 5,965 ps
+   * - Scan chains on ``clk``
+     - ``scan_in``, ``scan_out`` but bit 1
+     - 1,176 ps
+     - 118 ps
+     - 1,023 ps
+   * - Scan chain on ``pclk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 10,000 ps
+     - 1,000 ps
+     - 8,965 ps
+
+In the shift mode every port has 4,000 ps outside the block on each side of
+the 10,000 ps period.
 
 All ports are registered inside the block, so no path runs from an input to an
-output. The bank partition's own port budgets are derived from the top's
-floorplan, one set for all four placements, and are part of the bank's
-constraints. The Liberty model of a level times its ports only, so the flat
-timing run across both levels with extracted parasitics is the final word on
-the paths that cross the partition edge.
+output. In flat timing across both levels the worst port paths have +20.6 ps
+of setup at SS (``jr_tready`` into the journal's output clock gate) and
++5.3 ps of hold at FF (``hu_ppn[31]`` into the host port), the figures of
+sign-off's own timing of the top (runs flat-8 and so-top-6).
 
 Pins
 ====
+
+The block is 257.04 um wide and 238.68 um tall (run so-top-6).
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -133,40 +158,450 @@ Pins
    * - North
      - ``jr_*``, ``wb_*``, ``apb_*``, ``pclk``, ``presetn``
 
-The signal pins sit near the spine, at the centre of each edge. Their layers
-and positions are in the block's LEF. Signals inside the block use M1 to M7,
-and the supply pins are on M9, where the block's power mesh (M8 and M9) ends.
-The static IR drop inside the block, partitions included, is at most 3% of the
-supply, measured from the supply pins.
+The signal pins sit within the width of the spine, between x = 103.7 um and
+x = 153.3 um on both edges. The block's LEF holds 229 pins on the south edge
+and 226 on the north edge, on M5 and M7, and the supply pins ``VDD`` and
+``VSS`` as 35 M9 straps each, 2.0 um wide (views of run eco-8). Signals inside
+the block use M2 to M7, and the block's power mesh on M8 and M9 ends at the
+supply pins. Measured from the supply pins, the static IR drop of the top is
+1.268% on ``VDD`` and 1.327% on ``VSS`` (run so-top-6) against its limit of
+2.0%, and that inside a partition 0.29% on ``VDD`` (run so-bank-3) and 0.27% on
+``VSS`` (run so-bank-1) against its limit of 1.0%. The two levels together are
+allowed 3%.
 
 Hand-off views
 ==============
 
-``make handoff`` builds all views of both levels from a clean checkout, after
-the full flow, into ``build/handoff/sargasso_mje/`` and
-``build/handoff/mje_bank/``.
+``make handoff`` brings the views of both levels up to date through the full
+flow and collects them into ``build/handoff/``, whose earlier content it
+removes. It copies the flat timing
+and clock reports from the checks folder (``CHECKS_DIR``), so ``make
+flat-timing clock-report`` must have run on the same netlists with the same
+``CHECKS_DIR``. The target stops if one of those reports is missing.
 
-.. list-table:: Views
+.. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 18 82
+   :widths: 38 62
 
-   * - View
+   * - File under ``build/handoff/``
      - Content
-   * - GDS
-     - Layout of the top with the partitions merged, and of the bank alone
-   * - LEF
-     - Abstract with size, pins and obstructions, as used by the layout
-   * - Liberty
-     - Timing model of each level at the slow, typical and fast corners
-   * - Netlist
-     - Final Verilog netlist of each level
-   * - SPEF
-     - Extracted parasitics of each level, one file per corner
-   * - SDC
+   * - ``mje_bank/mje_bank.gds``
+     - Layout of the partition. The SRAM cells are empty (see Estimates).
+   * - ``mje_bank/mje_bank.lef``
+     - Abstract with the outline, the pins and the obstructions, every used
+       layer blocked whole
+   * - ``mje_bank/mje_bank_slow.lib``, ``mje_bank_typical.lib``,
+       ``mje_bank_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C). Each is written in a session of its own, from the final database
+       with its SPEF and from the functional SDC without
+       ``set_driving_cell``. The FF view reads the cells at the low end of
+       their capacitance range, with 35 ps of slew at ``clk``.
+   * - ``mje_bank/mje_bank.v``
+     - Final netlist, without filler and tap cells
+   * - ``mje_bank/mje_bank_slow.spef``, ``mje_bank_typical.spef``,
+       ``mje_bank_fast.spef``
+     - Extracted parasitics, one file per corner. The kit has one set of
+       extraction rules, so the three files are equal.
+   * - ``mje_bank/mje_bank.func.sdc``, ``mje_bank.shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes, which carry the
+       partition's port budgets
+   * - ``sargasso_mje/sargasso_mje.gds``
+     - Layout of the top with the partitions' layout merged into it
+   * - ``sargasso_mje/sargasso_mje.lef``
+     - Abstract of the top
+   * - ``sargasso_mje/sargasso_mje_slow.lib``, ``sargasso_mje_typical.lib``,
+       ``sargasso_mje_fast.lib``
+     - Timing models at SS, TT and FF, written as the partition's are, without
+       a set clock slew
+   * - ``sargasso_mje/sargasso_mje.v``
+     - Final netlist of the top, which instantiates ``mje_bank`` four times
+   * - ``sargasso_mje/sargasso_mje_slow.spef``, ``sargasso_mje_typical.spef``,
+       ``sargasso_mje_fast.spef``
+     - Extracted parasitics of the top, one file per corner, equal as at the
+       partition
+   * - ``sargasso_mje/sargasso_mje.func.sdc``, ``sargasso_mje.shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes
+   * - ``flat_timing/func_slow.rpt``, ``func_fast.rpt``, ``shift_slow.rpt``,
+       ``shift_fast.rpt``
+     - Flat timing of both levels with extracted parasitics, every mode at SS
+       and FF, with the worst paths into and out of each copy
+   * - ``clock_report/mje_bank_slow.rpt``, ``mje_bank_fast.rpt``,
+       ``sargasso_mje_slow.rpt``, ``sargasso_mje_fast.rpt``
+     - Clock arrival at the registers, the partition alone and both levels
+       together, at SS and FF
+   * - ``SHA256SUMS``
+     - SHA-256 sum of every file above
 
-The SRAMs have a typical-only timing view, so figures that rest on them are
-estimates.
+A timing model of either level times its ports only. Flat timing across both
+levels is the final word on the paths that cross the partition edge.
+
+Partition abstract
+==================
+
+Outline and pins
+----------------
+
+The partition is 95.04 um wide and 114.48 um tall, with a core of 92.88 um by
+112.32 um (run so-bank-3). The width is a whole number of 0.432 um and the
+height a whole number of 2.16 um. All 359 signal pins, ``clk`` included, are
+on M4 on the east edge, spread along its whole length, on M4 tracks and at
+least two tracks apart (run so-bank-3). The partition's own signals and
+supplies use M1 to M6, and its abstract blocks M1 to M6 whole.
+
+Placement
+---------
+
+The partition is drawn as a west copy. A west copy is placed in R0, and an east
+copy is mirrored (MY), so that the pin edge of every copy faces the spine. A
+copy whose origin lies on a whole number of 0.432 um in x and 2.16 um in y
+from the top's die origin is on the top's rows and has its pins on the top's
+M4 tracks, in either orientation.
+
+.. list-table:: Copies in the top (run rebuild-4)
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Copy
+     - Place
+     - Orientation
+     - Origin
+   * - ``u_bank0``
+     - south-west
+     - R0
+     - 2.16 um, 2.16 um
+   * - ``u_bank1``
+     - south-east
+     - MY
+     - 159.84 um, 2.16 um
+   * - ``u_bank2``
+     - north-west
+     - R0
+     - 2.16 um, 122.064 um
+   * - ``u_bank3``
+     - north-east
+     - MY
+     - 159.84 um, 122.064 um
+
+The top's floorplan places the copies with ``place_macro`` at the four corners
+of the core, on either side of the spine. Its script asks for a channel of
+5.4 um between the south and the north copies. That is not a whole number of
+2.16 um, so ``place_macro`` moved them up by 0.024 um to put their pins on the
+M4 tracks (run rebuild-4). The channel between the copies of a column is
+5.42 um (run checks-4), and the north copies lie 0.024 um off the top's row
+grid. The top's router check found no violation (run so-top-6).
+
+The top's clock stage leaves routing obstructions on M1 to M6 over each copy
+but for a 1 um strip along its pin edge. Top wiring therefore crosses a copy on
+M7 only and reaches its pins on M4 in that strip.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are each 21 M6 straps of 0.288 um, every 5.4 um, which run
+across the core from x = 1.08 um to x = 93.96 um (run so-bank-3). The top
+connects them through vias to its M7 straps, which cross every copy, as the
+specification gives under "Power grid and IR drop".
+
+Sign-off loads each copy in the top's power and IR analysis with its own
+sign-off run's power, which is 25.35 mW at TT on the bench's workload (run
+so-bank-3). The four copies thus carry 101.4 mW of the top's 138.9 mW (run
+so-top-6). The lowest voltages of the top lie at the copies, 8.88 mV of drop
+on ``VDD`` at ``u_bank1`` and 9.29 mV on ``VSS`` at ``u_bank0`` (runs ir-fill-1
+and so-top-4). The top's check of the levels requires the partition's own run
+to pass on the same GDS.
+
+Partition budgets
+=================
+
+One set of budgets serves all four copies. Each functional signal pin of the
+partition faces a register of the spine, a request or reply station or a leaf
+of the reset tree, and the scan pins face the top's scan ports. The wire
+across the spine is paid on the top's side. All budgets count from the mean
+clock arrival over the partition's registers. Inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load. ``scan_en`` is held
+by case analysis, at 0 in ``func`` and at 1 in ``shift``.
+
+.. list-table:: Port budgets of ``mje_bank`` (maximum outside delay)
+   :header-rows: 1
+   :widths: 24 40 8 14 14
+
+   * - Group
+     - Ports
+     - Dir
+     - ``func``
+     - ``shift``
+   * - Update queues
+     - ``uh_valid``, ``uh_set``, ``uh_tag``, ``uh_ppn``, ``uh_op``, and the
+       same of ``ug_``
+     - in
+     - 470 ps
+     - 5,000 ps
+   * - Lookup
+     - ``lq_valid``, ``lq_set``, ``lq_tag``
+     - in
+     - 470 ps
+     - 5,000 ps
+   * - Credits, poison clear, injection
+     - ``ev_credit``, ``pc_valid``, ``pc_set``, ``ij_valid``, ``ij_mask``
+     - in
+     - 470 ps
+     - 5,000 ps
+   * - Reset and test
+     - ``rst_n``, ``test_mode``, ``scan_in``
+     - in
+     - 470 ps
+     - 5,000 ps
+   * - Queue credits
+     - ``uh_credit``, ``ug_credit``
+     - out
+     - 706 ps
+     - 5,000 ps
+   * - Lookup reply
+     - ``lr_valid``, ``lr_hit``, ``lr_trim``, ``lr_error``, ``lr_ppn``
+     - out
+     - 706 ps
+     - 5,000 ps
+   * - Evictions
+     - ``ev_valid``, ``ev_set``, ``ev_tag``, ``ev_ppn``, ``ev_op``
+     - out
+     - 706 ps
+     - 5,000 ps
+   * - Status
+     - ``st_ready``, ``st_ecc_corrected``, ``st_ecc_uncorrectable``,
+       ``st_poison_valid``, ``st_poison_set``
+     - out
+     - 706 ps
+     - 5,000 ps
+   * - Scan
+     - ``scan_out``
+     - out
+     - 706 ps
+     - 5,000 ps
+
+The minimum outside delay is 0 on every port in both modes.
+
+.. list-table:: Derivation of the budgets
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - Clock period
+     - 1,176 ps
+     - 10,000 ps
+   * - Input delay, which covers the spine register's clock to output and the
+       wire to the pin
+     - 470 ps, 40% of the period
+     - 5,000 ps, the top's 4,000 ps port budget and 1,000 ps for its wires
+   * - Left inside for an input, after 35 ps of setup uncertainty
+     - 671 ps
+     - 4,965 ps
+   * - Output delay, which covers the wire from the pin and the spine
+       register's setup
+     - 706 ps, 60% of the period
+     - 5,000 ps, as for inputs
+   * - Left inside for an output, from the clock to the pin
+     - 435 ps
+     - 4,965 ps
+
+The partition meets these budgets in its own sign-off with +22.3 ps of setup at
+SS and +4.9 ps of hold at FF, the latter on the input ``ij_mask[24]`` (run
+so-bank-3). Flat timing times every copy in its own placement, with its own
+wires and the top's real registers in place of the budgets. The worst path
+into and out of each copy meets timing in all four placements (run flat-8).
+
+.. list-table:: Worst slack into and out of each copy in flat timing, ``func`` (run flat-8)
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Copy
+     - Placement
+     - Setup into, SS
+     - Setup out of, SS
+     - Hold into, FF
+     - Hold out of, FF
+   * - ``u_bank0``
+     - south-west, R0
+     - +243.3 ps
+     - +747.0 ps
+     - +32.6 ps
+     - +4.8 ps
+   * - ``u_bank1``
+     - south-east, MY
+     - +342.9 ps
+     - +741.7 ps
+     - +33.3 ps
+     - +4.3 ps
+   * - ``u_bank2``
+     - north-west, R0
+     - +219.2 ps
+     - +667.4 ps
+     - +82.0 ps
+     - +2.5 ps
+   * - ``u_bank3``
+     - north-east, MY
+     - +254.8 ps
+     - +656.8 ps
+     - +80.0 ps
+     - +4.4 ps
+
+The worst setup path into each copy runs from the reset tree to the copy's
+eviction queue clock gate, and the worst setup path out of it from the copy's
+last scan flop to the top's ``scan_out`` port. The worst hold paths out of the
+copies run into the reply stations, from ``lr_ppn`` bits and, in ``u_bank2``,
+from the poison report. In the shift mode the worst setup slack into or out of
+a copy is +5,529.0 ps (into ``u_bank3`` at SS), and the hold figures equal
+those of the table (run flat-8).
+
+Clock insertion delay and skew
+==============================
+
+The top balances the partitions against the insertion delay that the
+partition's slow timing view gives for its ``clk`` pin. Its clock stage delays
+each trunk tap until the tap's arrival plus that insertion delay meets the mean
+arrival of the top's own registers at SS. The top was built on the
+partition's early views, from which the clock stage read 204.1 ps and a
+register mean of 406.9 ps. It set a tap target of 202.8 ps, and the taps
+reached the copies' ``clk`` pins at 200.5 ps to 204.4 ps at SS and at 114.7 ps
+to 119.2 ps at FF (run cts-5).
+
+.. list-table:: Insertion delay of the partition from its ``clk`` pin
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Source
+     - SS
+     - FF
+   * - Timing view, clock tree path, minimum to maximum (views of run
+       so-bank-3, the FF view as read in run view-1)
+     - 156.3 ps to 199.7 ps
+     - 98.0 ps to 123.0 ps
+   * - Clock latency reported in the view's session, minimum to maximum
+       (same views)
+     - 148.5 ps to 209.6 ps
+     - 93.1 ps to 129.1 ps
+   * - Clock report, the partition alone with its functional SDC, mean
+       (minimum to maximum) (run clock-7)
+     - 220.3 ps (203.0 to 238.6)
+     - 129.8 ps (117.8 to 138.9)
+
+The clock report across both levels gives the arrival at every register from
+the top's ``clk`` pin, with the extracted parasitics of both levels (run
+clock-7).
+
+.. list-table:: Clock arrival at the registers across both levels (run clock-7)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - SS mean
+     - SS minimum to maximum
+     - FF mean
+     - FF minimum to maximum
+   * - Top's own registers on ``clk``
+     - 417.6 ps
+     - 359.5 to 440.1 ps
+     - 247.1 ps
+     - 211.7 to 266.2 ps
+   * - ``u_bank0`` registers
+     - 401.3 ps
+     - 384.0 to 419.5 ps
+     - 236.0 ps
+     - 224.2 to 245.1 ps
+   * - ``u_bank1`` registers
+     - 397.6 ps
+     - 380.4 to 415.9 ps
+     - 232.4 ps
+     - 220.5 to 241.5 ps
+   * - ``u_bank2`` registers
+     - 392.9 ps
+     - 375.6 to 411.3 ps
+     - 235.8 ps
+     - 223.9 to 244.8 ps
+   * - ``u_bank3`` registers
+     - 392.6 ps
+     - 375.2 to 411.0 ps
+     - 235.5 ps
+     - 223.6 to 244.6 ps
+   * - All registers on ``clk``
+     - 402.8 ps
+     - 359.5 to 440.1 ps
+     - 238.7 ps
+     - 211.7 to 266.2 ps
+   * - Top's registers on ``pclk``
+     - 137.8 ps
+     - 134.8 to 141.4 ps
+     - 81.3 ps
+     - 79.1 to 83.8 ps
+
+The skew across both levels on ``clk`` is 80.6 ps at SS and 54.5 ps at FF, and
+the top's own registers span all of it. Each copy's registers span 35.5 ps to
+35.8 ps at SS and 20.9 ps to 21.0 ps at FF. The copies' means lie within 9 ps
+of each other and 16 ps to 25 ps before the mean of the top's own registers
+at SS, since that mean rose with the repairs after the clock stage (run
+clock-7).
+
+For the chip, the top's own timing views give its ``clk`` pin a clock tree path
+of 329.3 ps to 419.1 ps at SS and 195.1 ps to 253.5 ps at FF, and its ``pclk``
+pin 124.5 ps to 134.7 ps at SS and 73.4 ps to 79.8 ps at FF (views of run
+eco-8).
+
+Partition-edge hold and the fast view
+=====================================
+
+The top times hold across the partition edge with the partition's FF view.
+``write_timing_model`` builds each clock-to-output arc from the late path,
+which reads every pin at the high end of its capacitance range, and the view's
+session gave the ``clk`` pin no slew. The view therefore read the partition's
+outputs faster than flat timing does. On the top of run eco-8 the view read the
+poison report of ``u_bank2`` into reply station 2 at +8.9 ps of hold, where
+flat timing reads +2.5 ps. Over the partition's outputs with less than 30 ps
+of flat slack, the view read on average 6.0 ps and at most 10.5 ps more slack
+than flat timing (run view-1).
+
+The FF view is now written with the cells at the low end of their capacitance
+range and with 35 ps of slew at ``clk``, the least that the top's tree delivers
+to a copy at FF (commit ab41a1f). Read so, the same path has +3.6 ps against
++2.5 ps in flat timing. Over the same outputs the view reads on average 0.3 ps
+more slack than flat timing, and between 1.2 ps less and 5.8 ps more (run
+view-2).
+
+The top's ECO repairs hold to 10 ps on the view (run eco-8). With the fixed
+view that margin covers the view's remaining optimism of at most 5.8 ps on an
+output and leaves at least 4.2 ps in flat timing on those outputs. An
+integrator who times the copies by the FF view keeps the same 10 ps hold margin
+on the paths that leave a copy, and takes flat timing as the final word on
+them. In flat timing the worst hold slack across a partition edge is +2.5 ps
+at FF, on that poison report path (run flat-8).
+
+Estimates
+=========
+
+The following figures rest on an abstract or on a typical-only SRAM view and
+are estimates.
+
+* The kit's ``fakeram_256x64`` (in the partition), ``fakeram_256x128`` and
+  ``fakeregfile_128x64`` (in the top) have a typical timing view only. Each
+  level reads that view for SS, TT and FF under a library name of its own,
+  with the SRAM cell delays derated by 10%. Slack on the paths to and from the
+  SRAM pins at SS and FF, in sign-off, in flat timing and in the timing views
+  of both levels, is an estimate.
+* The SRAMs' power also comes from their typical view, so the SRAM share of
+  the power of each level, and the IR drop that follows from it, are
+  estimates.
+* The kit has no layout for its SRAMs, and they are empty cells in both GDS
+  files. DRC and LVS see each SRAM only as its LEF abstract.
+* The top's own timing in sign-off sees each copy through the partition's
+  timing view, without the paths inside it. Its slack on partition-edge paths
+  is an estimate, and flat timing judges those paths.
+* The top's floorplan, placement and routing rest on the partition's early
+  abstract, not on its layout. The top's ECO stage checks that the routed
+  abstract has the same pins and routing obstructions, and the top's final
+  database takes the routed abstract.
+* The two levels' IR drops are analysed apart and added, each copy being
+  loaded in the top's analysis with its own run's power.
 
 Test mode and scan
 ==================
@@ -188,12 +623,47 @@ Test mode and scan
      - The two chains of bank k, for k from 0 to 3
 
 In the functional mode ``scan_en`` and ``test_mode`` must be 0. In the shift
-mode both clocks run at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1. The
-chain lengths are in the scan run records. The synchroniser stages are not on
-any chain.
+mode both clocks run at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and
+the tester holds ``rst_n`` and ``presetn`` at 1. The synchroniser stages are
+not on any chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Chain
+     - Clock
+     - Flops
+   * - Top chain 0
+     - ``clk``
+     - 6,155 (run checks-4)
+   * - Top chain 1
+     - ``pclk``
+     - 93 (run checks-4)
+   * - Two chains of each bank
+     - ``clk``
+     - 1,708 and 1,709, the latter inverting (run scan-3)
+
+The ten chains hold 19,916 flops. A pattern shifted through every chain of the
+final netlists was compared at ``scan_out`` and passed (run scan-7).
 
 Open items
 ==========
 
-The open items of the block are listed in the README, under its table of
+* The figures here come from builds made stage by stage. The flow has not yet
+  been run from a clean checkout through ``make signoff``, whose figures
+  replace these.
+* The views of the last build were written before the FF view read the cells
+  at the low end of their capacitance range, and the top of run eco-8 was
+  repaired on that earlier view. The top has not yet been built and timed on
+  the fixed view.
+* The hold margin across the partition edge is +2.5 ps in flat timing at FF
+  (run flat-8).
+* The north copies lie 0.024 um off the top's row grid, since the top's
+  channel is not a whole number of 2.16 um (run rebuild-4).
+* The SRAMs have a typical timing view only and no layout. A product needs the
+  memories' own views and layout.
+* DRC of the top ran on 125 of the die's 624 windows (run so-top-6).
+
+The other open items of the block are listed in the README, under its table of
 targets against measured results.
