@@ -242,10 +242,10 @@ $(BANK)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 # bytes. Arguments: design, level folder, cells whose layout may be empty, input streams, output.
 define stream_gds
 	GDS_ALLOW_EMPTY='$(3)' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
-		-rd in_files="$(4)" -rd seal_file= -rd out_file=$(5).stamped -rd tech_file=$(2)/klayout.lyt \
+		-rd in_files="$(4)" -rd seal_file= -rd out_file=$(basename $(5))_stamped.gds -rd tech_file=$(2)/klayout.lyt \
 		-rd layer_map= -r $(BANK_FLOW_HOME)/util/def2stream.py > $(5).log 2>&1 || (tail $(5).log; exit 1)
-	klayout -zz -rd source=$(5).stamped -rd target=$(5) -r flow/lib/gds_rewrite.py >> $(5).log 2>&1
-	rm $(5).stamped
+	klayout -zz -rd source=$(basename $(5))_stamped.gds -rd target=$(5) -r flow/lib/gds_rewrite.py >> $(5).log 2>&1
+	rm $(basename $(5))_stamped.gds
 endef
 
 $(BANK)/final.gds: $(BANK)/final.def $(BANK)/klayout.lyt flow/lib/gds_rewrite.py
