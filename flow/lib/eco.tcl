@@ -37,11 +37,19 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   exit
 }
 
-# Each buffer or inverter that drives a pin over the slew limit on the extracted figures is given at
-# least twice its drive. repair_design estimates wires from placement or wire load and misses such
-# nets, and the sizing changes no wire, so the nets keep their extracted parasitics.
+# the kit's default_max_transition, which sign-off holds every pin to
+set slew_limit_ps 320
+
+# Each buffer or inverter that drives a pin within 5% of the slew limit on the extracted figures is
+# given at least twice its drive. repair_design estimates wires from placement or wire load and misses
+# such nets, and the sizing changes no wire, so the nets keep their extracted parasitics. The margin is
+# what rerouting every wire took back: two APB mask nets at 319 ps before the ECO stood at 321 and
+# 327 ps after it (clean run, ECO of commit 1554aa0), and 29 pins up to 16 ps over in so-top-t1.
 proc size_slew_drivers {} {
+  global slew_limit_ps
+  set_max_transition [expr {0.95 * $slew_limit_ps}] [current_design]
   sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set_max_transition $slew_limit_ps [current_design]
   set upsized {}
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {

@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
 # of each limit back.
 # repair_design estimates wires from placement or wire load, so it missed three mask nets from the
 # APB registers to all four partitions, which the extracted parasitics put at 320 to 328 ps (run
-# so-top-3). Each buffer or inverter that drives a pin over the limit on the extracted figures is
-# given at least twice its drive here.
+# so-top-3). Each buffer or inverter that drives a pin within 5% of the limit on the extracted figures
+# is given at least twice its drive here.
 size_slew_drivers
 
 # From here on, nets that the repair changes are estimated from placement, and the others keep their
