@@ -40,14 +40,15 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 # the kit's default_max_transition, which sign-off holds every pin to
 set slew_limit_ps 320
 
-# Each buffer or inverter that drives a pin within 5% of the slew limit on the extracted figures is
+# Each buffer or inverter that drives a pin within 10% of the slew limit on the extracted figures is
 # given at least twice its drive. repair_design estimates wires from placement or wire load and misses
 # such nets, and the sizing changes no wire, so the nets keep their extracted parasitics. The margin is
 # what rerouting every wire took back: two APB mask nets at 319 ps before the ECO stood at 321 and
-# 327 ps after it (clean run, ECO of commit 1554aa0), and 29 pins up to 16 ps over in so-top-t1.
+# 327 ps after it (ECO of commit 1554aa0), and with 5% an inverter to lq_set[10] reached 322 ps
+# (ECO of commit ee637d5).
 proc size_slew_drivers {} {
   global slew_limit_ps
-  set_max_transition [expr {0.95 * $slew_limit_ps}] [current_design]
+  set_max_transition [expr {0.90 * $slew_limit_ps}] [current_design]
   sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
   set_max_transition $slew_limit_ps [current_design]
   set upsized {}

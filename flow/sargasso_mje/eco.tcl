@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # of each limit back.
 # repair_design estimates wires from placement or wire load, so it missed three mask nets from the
 # APB registers to all four partitions, which the extracted parasitics put at 320 to 328 ps (run
-# so-top-3). Each buffer or inverter that drives a pin within 5% of the limit on the extracted figures
+# so-top-3). Each buffer or inverter that drives a pin within 10% of the limit on the extracted figures
 # is given at least twice its drive here.
 size_slew_drivers
 
@@ -61,7 +61,10 @@ size_slew_drivers
 # changes no wire, so its nets' extracted parasitics still hold.
 est::set_parasitics_src placement
 
-repair_design -slew_margin 10 -cap_margin 10
+# The placement estimate of a long wire fell short of its routed slew by more than a tenth: the
+# test_mode net into test_mode_north_buffer, left unrepaired at a margin of 10%, reached 320.5 ps once
+# routed (ECO of commit ee637d5). Slew is repaired with a fifth of the limit kept back.
+repair_design -slew_margin 20 -cap_margin 10
 
 # 3. Hold across the partition edge. Flat timing read the paths from a partition's outputs into the
 # top up to 4.5 ps worse than the partition's Liberty view did, and the first ECO had repaired hold to
