@@ -77,3 +77,9 @@ flat-8,sargasso_mje,flat,0.0206,,0.0025,,,,,flat timing on eco-8 and so-bank-3 n
 view-1,mje_bank,views,,,,,,,,bank FF view of so-bank-3 against flat timing on eco-8: poison report into reply station 2 +8.9 ps in the view and +2.5 flat; bank outputs under 30 ps flat slack read +6.0 ps better in the view (+10.5 at most)
 view-2,mje_bank,views,,,,,,,,bank FF view written with cells at the low end of their capacitance range and 35 ps clock slew (commit ab41a1f): the same path +3.6 ps; bank outputs +0.3 ps on average (-1.2 to +5.8)
 units-1,sargasso_mje,synth,,,,,,,37457,scripts/unit_cells.py on the synth-4 netlist (RTL of 05f4bdf) and the eco-8 final netlist: top own logic by unit; without buffers and tie cells both give 34660 (as so-top-6)
+clean-1,both,clean,,,,,,,,make -j 2 signoff from a fresh clone of 8b9caeb into an empty build folder: stopped at the bank's stream (KLayout could not tell the format of the time-stamped file's name); fixed in 1554aa0
+clean-2,both,clean,,,,,,,,make -j 2 signoff SIGNOFF_FLAGS=--record from a fresh clone of 1554aa0 into an empty build folder: 122 min; every step passed except the top's electrical check (so-top-7); the top from its ECO onwards rebuilt by make after ee637d5 (so-top-8) and 8e1df83
+so-bank-4,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-2: whole sign-off run --record: SIGNOFF PASS (27 passed); database and stream byte for byte as in clean-1 and with so-bank-3's figures; IR 0.29%; goals die_area_um2 10880 (at most 10881)
+rel-bank-1,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-2: signoff run --release on the so-bank-4 database: SIGNOFF PASS (28 passed with the record compared)
+so-top-7,sargasso_mje,signoff,0.024,0.000,0.006,,0,5698,37457,clean-2: whole sign-off run --record on the ECO of 1554aa0: SIGNOFF FAIL (27 passed); electrical: place5200/Y 327.2 ps and place5163/Y 320.7 ps (APB mask nets, 319 ps before the reroute); IR pass at 138.97 mW; own checks of clean-2 all pass (flat hold +3.8 ps at func FF, +9.5 ps across partition edges)
+so-top-8,sargasso_mje,signoff,,,,,,,,clean-2 after ee637d5 (56 drivers sized within 5% of the limit): stopped after its first checks; electrical failed on g_row[1].u_request/_237_/Y 322.3 ps and test_mode_north_buffer/A 320.5 ps
