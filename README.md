@@ -9,80 +9,76 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 
 ![Top level after routing](runs/sargasso_mje_route.png)
 
-**State: both levels are signed off (SIGNOFF PASS).** The RTL is frozen at `MJE_QUEUE_DEPTH` = 7
-(commit 05f4bdf). Both levels are routed to GDS with their hand-off views. The bank's whole
-`signoff run` passes every check (so-bank-3), and so does the top's (so-top-6, 29 checks), with
-the bank as a hardened macro; the project's own checks on the final netlists pass (flat timing,
-scan flush, lookup bound, four-state reset check, clock report). These runs come from builds made
-stage by stage (the bank from synthesis, the top again from its floorplan); one `make signoff`
-from a clean checkout, which the specification asks for as the final word, has not been run
-since. The specification is
-[doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+**State: the bank is signed off from a clean build; the top is open on slew.** One `make signoff`
+from a fresh clone of commit 1554aa0 (run clean-2, 122 minutes) rebuilt both levels from RTL to
+GDS. The bank's whole `signoff run` passes (so-bank-4) and so do its release bars (rel-bank-1). The
+top's run passed 27 checks and failed `electrical` on two pins at 327 and 321 ps against 320 ps
+(so-top-7). Its ECO stage was corrected twice (commits ee637d5 and 8e1df83) and make rebuilds the
+top from its ECO onwards; the second correction's run is under way, and the miss stands in
+`signoff/pending`. Every own check of clean-2 passes. The RTL is frozen at `MJE_QUEUE_DEPTH` = 7
+(commit 05f4bdf). The specification is [doc/specification.rst](doc/specification.rst), the ports
+and registers are in [doc/interface.rst](doc/interface.rst), the hand-off in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The bank's figures come from its rebuild from synthesis on the flow of commit 5d41be0 (runs
-so-bank-2 and so-bank-3, the latter on the same database with its GDS streamed again). The top's
-come from its rebuild from the floorplan on the flow of commit afddc40 with the ECO of commit
-18eceee (runs rebuild-4, eco-8, so-top-6; RTL of 05f4bdf, bench of f6255a8). Run names are as in
-`runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
+Every figure comes from run clean-2 (`runs/clean_build.rst`): the bank and the top up to its ECO
+built from commit 1554aa0, the top's ECO from commit ee637d5 where so-top-8 is named. Run names are
+as in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| update rate, both ports full, random pages: at least 1,600 per 1,000 cycles | 1,750 | bench `+test=rate`, sign-off's seed, so-bank-3 and so-top-6 |
-| lookup request to reply, farthest bank: at most 11 cycles | 11 on every bank (RTL, gate-level runs of both levels' netlists); 11 on the final netlists of both levels together | bench `+test=latency`; `make netlist-latency` (nl-7) |
-| `clk` 850 MHz (1.176 ns) at SS, setup | bank +0.022 ns; top +0.021 ns (partition by its Liberty view); flat across both levels +0.023 ns, partition edges +0.22 ns | so-bank-3; so-top-6; flat-7 |
-| hold at FF | bank +0.005 ns; top +0.005 ns; flat across both levels +0.0025 ns register to register and across partition edges | so-bank-3; so-top-6; flat-7 |
-| cells: bank about 24,000, top about 16,000 | bank 23,930 synthesised; top's own logic 37,457 synthesised, 34,660 in sign-off's count | synth-4; so-top-6 |
-| SRAMs: 20 | 20 (16 in the banks, 4 at the top) | synth-4 |
-| partition 1.2 tall to 1 wide at 56% | 95.04 x 114.48 um, 56.5% placed | place-4, `make checks` |
-| channels between partitions: at most 10 um | 5.42 um | checks-4, `make checks` |
-| SLVT at most 32% of cells | 0.0% at both levels | place-4, checks-4 |
-| static IR drop: bank 1.0%, top 2.0% of the supply | bank 0.29%; top 1.27% VDD, 1.33% VSS (138.9 mW, each partition at its own run's 25.35 mW) | so-bank-3; so-top-6 |
-| clock skew and latency | bank 31 ps skew, 203 ps mean latency (SS); top's own registers within sign-off's port skew of 27 ps at SS; registers of both levels on `clk` span 80.6 ps at SS (`runs/level_checks.rst`) | so-bank-3; so-top-6; clock-7 |
-| coverage: 90% of lines and branches | bank 100% and 100%; top 99.25% and 99.11% | so-bank-3; so-top-6 |
-| mutants: 26 of 30 and 14 of 20 | bank 28 and 20; top 29 and 19 | so-bank-3; so-top-6 |
-| scan: every flop on a chain, flushed | bank 2 chains (1,708 and 1,709 flops); top 10 chains, 19,916 flops with the four partitions, all flushed | `make scan-flush` (scan-3, scan-7) |
+| update rate, both ports full, random pages: at least 1,600 per 1,000 cycles | 1,750 | bench `+test=rate`, sign-off's seed, so-bank-4 and so-top-7 |
+| lookup request to reply, farthest bank: at most 11 cycles | 11 on every bank in the bench; 11 on the final netlists of both levels together | so-bank-4, so-top-7; `make netlist-latency` in clean-2 |
+| `clk` 850 MHz (1.176 ns) at SS, setup | bank +22.3 ps; top +24.0 ps (partition by its Liberty view); flat across both levels +22.5 ps, partition edges +246 ps | so-bank-4; so-top-7; flat timing in clean-2 |
+| hold at FF | bank +4.9 ps; top +6.5 ps; flat +3.8 ps register to register, +9.5 ps across partition edges, +12.1 ps at ports | so-bank-4; so-top-7; flat timing in clean-2 |
+| slew at most 320 ps | bank 301.8 ps; top **327.2 ps (open)** | so-bank-4; so-top-7 |
+| cells: bank about 24,000, top about 16,000 (first estimate) | bank 23,930 synthesised; top's own logic 37,457 synthesised (the corrected plan by unit is in the specification's section "Size budget") | so-bank-4; so-top-7 |
+| SRAMs: 20 | 20 (16 in the banks, 4 at the top) | clean-2 synthesis |
+| partition outline: 1.2 tall to 1 wide at 56%, at most 10,881 um2 | 95.04 x 114.48 um (10,880 um2), 56.5% placed | so-bank-4 goal `die_area_um2`; `make checks` in clean-2 |
+| channels between partitions: at most 10 um | 5.42 um | `make checks` in clean-2 |
+| SLVT at most 32% of cells | 0.0% at both levels | `make checks` in clean-2 |
+| static IR drop: bank 1.0%, top 2.0% of the supply | bank 0.29%; top passes at 138.97 mW | so-bank-4; so-top-7 |
+| clock skew and latency | bank 14.9 ps port skew, 203 ps mean arrival at SS; registers of both levels on `clk` span 100.5 ps at SS | so-bank-4; `make clock-report` in clean-2 |
+| coverage: 90% of lines and branches | bank 100% and 100%; top passes | so-bank-4; so-top-7 |
+| mutants: 85% of all, 70% of control | bank 28 of 30, 20 of 20; top passes | so-bank-4; so-top-7 |
+| scan: every flop on a chain, flushed | bank 2 chains (1,708 and 1,709 flops); top 10 chains, 19,916 flops with the four partitions, all flushed | `make scan-flush` in clean-2 |
+| one stream for one database | both levels streamed again give the same bytes | `make stream-repeat` in clean-2 |
 
 ## What is closed and what is open
 
 Closed:
 
-- specification, interface, review table, integration notes; the reference model with its tests
-  and two Murphi models of the ordering rules (`make model`, outside CI);
+- specification, interface, review table (DR-1 to DR-20), integration notes; the reference model
+  with its tests and two Murphi models of the ordering rules (`make model`, outside CI);
 - the full-size RTL, frozen at depth 7 (the specification's section "RTL freeze");
-- the bench (eleven runs, with the model's committed cases), coverage and mutants at both levels;
-  the four survivors are argued in `runs/function.rst`;
-- constraints for `func` and `shift` at both levels; the flow from synthesis to GDS and hand-off
-  views at both levels;
-- the bank partition: whole sign-off run PASS (27 checks), `runs/mje_bank_route.rst`;
-- the top: whole sign-off run PASS (29 checks), `runs/sargasso_mje_route.rst`;
-- the top's supply grid: 2.0 um M8 and M9 straps every 7.2 um per rail and M5 straps over the
-  memories (review DR-14), static drop 1.27% and 1.33% against 2.0%;
-- the project's own checks on the final netlists: scan flush of both levels, the lookup bound on
-  both levels together, the four-state reset check, the clock report across both levels,
-  utilisation, SLVT share, channels and pin edges (`runs/level_checks.rst`).
+- the bench, coverage and mutants at both levels; the survivors are argued in `runs/function.rst`;
+- constraints for `func` and `shift` at both levels, the flow from synthesis to GDS and the
+  hand-off views (`make handoff`, with SHA256SUMS);
+- the bank partition from a clean build: sign-off PASS (so-bank-4) and release PASS (rel-bank-1);
+- the project's own checks on clean-2's netlists: four-state reset check (RTL and both netlists),
+  scan flush, flat timing in every mode at SS and FF with every path judged, clock report, lookup
+  bound, utilisation, SLVT share, channels and pin edges, stream repeat and the ECO parasitics probe.
 
-Open: nothing in `signoff/pending`, which is empty. By class: timing, IR, DRC, LVS, antenna,
-electrical, clocks and function have no open item. DRC ran on the 125 of the die's 624 windows
-that sign-off drew (its default seed) and found no judged marker; sign-off has no antenna rules for
-the kit, and the flow's own antenna check after routing found none.
+Open, by class:
 
-Known weaknesses, not failing: the partition-edge hold margin in flat timing is 2.5 ps at FF (the
-top's own timing, with the partition's Liberty view, reads it at its 10 ps repair margin); the
-bank's ECO runs without a parasitics source, as the top's did before commit afddc40, and has
-nothing to repair; the bank's GDS is streamed with time stamps, so streaming it again, even from an
-unchanged database, leaves the top's `levels` check without a judged partition until the bank's own
-run is repeated (seen in so-top-3).
+- electrical: the top's slew after the ECO's full reroute (`signoff/pending`, figures above). The
+  ECO of commit 8e1df83 sizes every buffer or inverter within 10% of the limit on the extracted
+  figures and repairs slew with a fifth of the limit kept back; its run is not yet signed off;
+- release: `signoff run --release` at the top waits for the electrical item;
+- timing, IR, DRC, LVS, clocks and function: no open item. DRC ran on the 125 of the die's 624
+  windows that sign-off drew (its default seed) and found no judged marker; sign-off has no antenna
+  rules for the kit.
 
-Records: `runs/sargasso_mje_route.rst` (the top's stages, ECOs and sign-off runs),
+Known weaknesses, not failing: the FF timing view of the bank still reads some partition outputs
+up to 5.8 ps better than flat timing (view-2), so the top keeps its 10 ps hold margin there; the
+north partition copies stand 0.024 um off the top's row grid (the integration notes); the CI run
+has not been timed on a fresh clone with an empty HOME in this pass.
+
+Records: `runs/clean_build.rst` (the clean build), `runs/sargasso_mje_route.rst`,
 `runs/mje_bank_route.rst`, `runs/flat_timing.rst`, `runs/level_checks.rst`, `runs/function.rst`,
-`runs/synthesis.rst`, `runs/placement.rst`; `runs/signoff.csv` holds each level's recorded figures.
-
-The top's own logic is 2.3 times its planned size. Most of it is the writeback search over the
-1,024 pending bits (9,300 cells), the journal packer (5,200) and the eviction merge with its
-buffers (5,300). The function is as planned, so nothing was cut or padded.
+`runs/synthesis.rst`, `runs/placement.rst`, report excerpts in `runs/excerpts/`;
+`runs/signoff.csv` holds each level's recorded figures.
 
 ## Building and testing
 
@@ -104,9 +100,13 @@ Other targets: `make place` (both levels through placement), `make mje_bank-<sta
 views), `make sargasso_mje-final sargasso_mje-views` (the routed top), `make checks` (utilisation,
 SLVT share, floorplan targets), `make model` (Murphi models), and the project's own checks on the
 final netlists: `make xcheck`, `make scan-flush`, `make flat-timing`, `make clock-report`,
-`make netlist-latency`. `make handoff` collects both levels' views (GDS, LEF, Liberty, netlist,
-SPEF, SDC) under `build/handoff/`, and `make signoff` builds every level, runs the sign-off command
-on each and then the project's own checks; on this machine (15 cores) that takes about four hours.
+`make netlist-latency`, `make stream-repeat`, `make eco-probe`. `make handoff` collects both levels'
+views (GDS, LEF, Liberty, netlist, SPEF, SDC), the flat timing and clock reports and their
+checksums under `build/handoff/`. `make signoff` builds every level, runs the sign-off command on
+each (the bank's beside the top's layout) and then the project's own checks and the hand-off; on
+this machine (15 cores) that took 122 minutes (clean-2). `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`, and `make release` then runs the release bars at both levels. `make
+excerpts` writes the worst paths of both levels and of flat timing to `runs/excerpts/`.
 `build/` is best a link to a folder outside the checkout.
 
 The top is built on the bank's early views, written from its clock-tree database, so both levels
