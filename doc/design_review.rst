@@ -232,7 +232,8 @@ has been run on the RTL, and the state column gives the result.
      - ``make stream-repeat`` (each level streamed again from its DEF and
        compared with ``cmp``)
      - Two stamped streams of one bank database differ at byte 22, the
-       rewritten ones are equal (stream-1).
+       rewritten ones are equal (stream-1). Passes in clean-2 at both
+       levels, and the bank's stream of clean-2 equals clean-1's.
    * - DR-18
      - The bank's ECO timed the nets that its repair changed on the
        extracted parasitics of the old nets, the fault of DR-16 at the
@@ -246,8 +247,8 @@ has been run on the RTL, and the state column gives the result.
        bank's filled database, and each split net must be timed with its
        new wire)
      - Passes with the placement source, 260 of 260 split nets
-       (eco-probe-1); without a source all 260 keep their extracted wire and
-       the probe fails.
+       (eco-probe-1, and in clean-2); without a source all 260 keep their
+       extracted wire and the probe fails.
    * - DR-19
      - Flat timing reported port paths without judging them, because its
        port budgets counted from the mean clock arrival over both levels'
@@ -259,8 +260,9 @@ has been run on the RTL, and the state column gives the result.
        the kit's clock gates without their falling-arc condition, as
        sign-off does, and judges every path, ports included.
      - ``make flat-timing``
-     - Passes in flat-8 (port hold +5.3 ps at FF, equal to so-top-6); with
-       the old reference the run fails at -4.8 ps.
+     - Passes in flat-8 (port hold +5.3 ps at FF, equal to so-top-6) and
+       in clean-2 (+12.1 ps); with the old reference the run fails at
+       -4.8 ps.
    * - DR-20
      - The bank's FF Liberty view read partition-edge hold better than flat
        timing: +8.9 ps against +2.5 ps on the poison report of ``u_bank2``
@@ -274,7 +276,9 @@ has been run on the RTL, and the state column gives the result.
      - ``make flat-timing`` on the rebuilt top, against the top's own hold
        check (``signoff run signoff/sargasso_mje.toml``, check ``slack``)
      - The fixed view reads that path at +3.6 ps against +2.5 flat and the
-       bank's outputs at +0.3 ps on average (view-2).
+       bank's outputs at +0.3 ps on average (view-2). On the top rebuilt
+       with the fixed views, flat timing reads +9.5 ps across partition
+       edges at func FF (clean-2, so-top-7's netlists).
 
 The review also noted a budget risk that is not a fault. Edge 7 of the lookup
 path (correction, compare and way select) is estimated at about 1.0 ns of the
