@@ -31,6 +31,34 @@ A slack below zero, a figure without a path or a net without parasitics fails th
 (``FLAT_TIMING FAIL``). ``PORT_REFERENCE=all`` counts the budgets from the mean over every register
 of both levels, as the script did up to flat-7.
 
+Partition view against flat timing
+----------------------------------
+
+The top times the partitions by their Liberty views, and at FF it read partition-edge hold better
+than flat timing did. OpenSTA's ``write_timing_model`` builds each clock-to-output arc from the late
+path, which reads every pin at the high end of its capacitance range (SDFHx1 CLK 0.43 to 0.54 fF),
+so the arc carried the bank's clock tree and output path more loaded than an early path sees them.
+The bank's clock pin also had no slew, where the top's tree delivers 35 to 49 ps. The FF views are
+now written with the cells at the low end of their capacitance range and 35 ps at ``clk`` (commit
+ab41a1f). Measured on the poison report of ``u_bank2`` into reply station 2 at func FF:
+
+================================= ============ ============ ===================================
+netlists and view                 view (ps)    flat (ps)    bank outputs under 30 ps flat slack
+================================= ============ ============ ===================================
+eco-8 top, view as built          +8.9         +2.5         view +6.0 ps better on average,
+(view-1)                                                    +10.5 at most
+eco-8 top, corrected view         +3.6         +2.5         +0.3 on average, -1.2 to +5.8
+(view-2)
+top rebuilt on corrected views    at least     +9.5         worst edge path in flat timing
+(clean-2, so-top-7)               +10, the                  
+                                  repair margin
+================================= ============ ============ ===================================
+
+With the views as built the top repaired these paths to 10 ps in its own timing and left 2.5 ps in
+flat timing. Rebuilt on the corrected views, flat timing reads +9.5 ps across the partition edges.
+The view still reads a few outputs up to 5.8 ps better than flat timing (view-2), so the top keeps
+its 10 ps hold margin on them.
+
 Run flat-8, on the netlists of flat-7 (top of eco-8, bank of so-bank-3, both unchanged),
 ``make flat-timing CHECKS_DIR=build/checks_r3``, reports in ``build/checks_r3/flat_timing/MODE_CORNER.rpt``:
 
