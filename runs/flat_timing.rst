@@ -49,9 +49,8 @@ eco-8 top, view as built          +8.9         +2.5         view +6.0 ps better 
 (view-1)                                                    +10.5 at most
 eco-8 top, corrected view         +3.6         +2.5         +0.3 on average, -1.2 to +5.8
 (view-2)
-top rebuilt on corrected views    at least     +9.5         worst edge path in flat timing
-(clean-2, so-top-7)               +10, the                  
-                                  repair margin
+top rebuilt on corrected views    repaired     +9.5         worst edge path in flat timing
+(clean-2, so-top-7)               to 10
 ================================= ============ ============ ===================================
 
 With the views as built the top repaired these paths to 10 ps in its own timing and left 2.5 ps in
