@@ -11,9 +11,12 @@ are specified in the document *Sargasso-MJE interface*, and the floorplan,
 clocking and budgets in the document *Sargasso-MJE specification*.
 
 Each figure below names the run that made it, as the run records name it.
-Figures of the top come from its database of run eco-8, signed off in run
-so-top-6, and figures of the partition from the database signed off in run
-so-bank-3.
+Figures of the partition come from run clean-2, which built both levels
+through ``make signoff`` from a clean checkout, and from its database signed
+off in run so-bank-4. Figures of the top's floorplan, placement and clock tree
+also come from run clean-2. The top of run clean-2 has not yet passed sign-off
+(see Open items), so figures of the top from its ECO on still come from its
+database of run eco-8, signed off in run so-top-6.
 
 Clocks and resets
 =================
@@ -144,7 +147,7 @@ sign-off's own timing of the top (runs flat-8 and so-top-6).
 Pins
 ====
 
-The block is 257.04 um wide and 238.68 um tall (run so-top-6).
+The block is 257.04 um wide and 238.68 um tall (run clean-2).
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -161,13 +164,12 @@ The block is 257.04 um wide and 238.68 um tall (run so-top-6).
 The signal pins sit within the width of the spine, between x = 103.7 um and
 x = 153.3 um on both edges. The block's LEF holds 229 pins on the south edge
 and 226 on the north edge, on M5 and M7, and the supply pins ``VDD`` and
-``VSS`` as 35 M9 straps each, 2.0 um wide (views of run eco-8). Signals inside
-the block use M2 to M7, and the block's power mesh on M8 and M9 ends at the
-supply pins. Measured from the supply pins, the static IR drop of the top is
-1.268% on ``VDD`` and 1.327% on ``VSS`` (run so-top-6) against its limit of
-2.0%, and that inside a partition 0.29% on ``VDD`` (run so-bank-3) and 0.27% on
-``VSS`` (run so-bank-1) against its limit of 1.0%. The two levels together are
-allowed 3%.
+``VSS`` as 35 M9 straps each, 2.0 um wide (abstract of run clean-2). Signals
+inside the block use M2 to M7, and the block's power mesh on M8 and M9 ends at
+the supply pins. Measured from the supply pins, the static IR drop of the top
+is 1.268% on ``VDD`` and 1.327% on ``VSS`` (run so-top-6) against its limit of
+2.0%, and that inside a partition 0.29% on ``VDD`` and 0.27% on ``VSS`` (run
+so-bank-4) against its limit of 1.0%. The two levels together are allowed 3%.
 
 Hand-off views
 ==============
@@ -243,10 +245,10 @@ Outline and pins
 ----------------
 
 The partition is 95.04 um wide and 114.48 um tall, with a core of 92.88 um by
-112.32 um (run so-bank-3). The width is a whole number of 0.432 um and the
+112.32 um (run so-bank-4). The width is a whole number of 0.432 um and the
 height a whole number of 2.16 um. All 359 signal pins, ``clk`` included, are
 on M4 on the east edge, spread along its whole length, on M4 tracks and at
-least two tracks apart (run so-bank-3). The partition's own signals and
+least two tracks apart (run so-bank-4). The partition's own signals and
 supplies use M1 to M6, and its abstract blocks M1 to M6 whole.
 
 Placement
@@ -258,7 +260,7 @@ copy whose origin lies on a whole number of 0.432 um in x and 2.16 um in y
 from the top's die origin is on the top's rows and has its pins on the top's
 M4 tracks, in either orientation.
 
-.. list-table:: Copies in the top (run rebuild-4)
+.. list-table:: Copies in the top (run clean-2)
    :header-rows: 1
    :widths: 16 24 20 40
 
@@ -287,8 +289,8 @@ The top's floorplan places the copies with ``place_macro`` at the four corners
 of the core, on either side of the spine. Its script asks for a channel of
 5.4 um between the south and the north copies. That is not a whole number of
 2.16 um, so ``place_macro`` moved them up by 0.024 um to put their pins on the
-M4 tracks (run rebuild-4). The channel between the copies of a column is
-5.42 um (run checks-4), and the north copies lie 0.024 um off the top's row
+M4 tracks (run clean-2). The channel between the copies of a column is
+5.42 um (run checks-5), and the north copies lie 0.024 um off the top's row
 grid. The top's router check found no violation (run so-top-6).
 
 The top's clock stage leaves routing obstructions on M1 to M6 over each copy
@@ -299,13 +301,13 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are each 21 M6 straps of 0.288 um, every 5.4 um, which run
-across the core from x = 1.08 um to x = 93.96 um (run so-bank-3). The top
+across the core from x = 1.08 um to x = 93.96 um (run so-bank-4). The top
 connects them through vias to its M7 straps, which cross every copy, as the
 specification gives under "Power grid and IR drop".
 
 Sign-off loads each copy in the top's power and IR analysis with its own
 sign-off run's power, which is 25.35 mW at TT on the bench's workload (run
-so-bank-3). The four copies thus carry 101.4 mW of the top's 138.9 mW (run
+so-bank-4). The four copies thus carry 101.4 mW of the top's 138.9 mW (run
 so-top-6). The lowest voltages of the top lie at the copies, 8.88 mV of drop
 on ``VDD`` at ``u_bank1`` and 9.29 mV on ``VSS`` at ``u_bank0`` (runs ir-fill-1
 and so-top-4). The top's check of the levels requires the partition's own run
@@ -408,7 +410,7 @@ The minimum outside delay is 0 on every port in both modes.
 
 The partition meets these budgets in its own sign-off with +22.3 ps of setup at
 SS and +4.9 ps of hold at FF, the latter on the input ``ij_mask[24]`` (run
-so-bank-3). Flat timing times every copy in its own placement, with its own
+so-bank-4). Flat timing times every copy in its own placement, with its own
 wires and the top's real registers in place of the budgets. The worst path
 into and out of each copy meets timing in all four placements (run flat-8).
 
@@ -463,9 +465,9 @@ partition's slow timing view gives for its ``clk`` pin. Its clock stage delays
 each trunk tap until the tap's arrival plus that insertion delay meets the mean
 arrival of the top's own registers at SS. The top was built on the
 partition's early views, from which the clock stage read 204.1 ps and a
-register mean of 406.9 ps. It set a tap target of 202.8 ps, and the taps
-reached the copies' ``clk`` pins at 200.5 ps to 204.4 ps at SS and at 114.7 ps
-to 119.2 ps at FF (run cts-5).
+register mean of 409.4 ps. It set a tap target of 205.3 ps, and the taps
+reached the copies' ``clk`` pins at 200.5 ps to 204.4 ps at SS and at 113.8 ps
+to 118.3 ps at FF (run clean-2).
 
 .. list-table:: Insertion delay of the partition from its ``clk`` pin
    :header-rows: 1
@@ -474,14 +476,13 @@ to 119.2 ps at FF (run cts-5).
    * - Source
      - SS
      - FF
-   * - Timing view, clock tree path, minimum to maximum (views of run
-       so-bank-3, the FF view as read in run view-1)
+   * - Timing view, clock tree path, minimum to maximum (the clean-2 views)
      - 156.3 ps to 199.7 ps
-     - 98.0 ps to 123.0 ps
+     - 100.6 ps to 121.2 ps
    * - Clock latency reported in the view's session, minimum to maximum
        (same views)
      - 148.5 ps to 209.6 ps
-     - 93.1 ps to 129.1 ps
+     - 95.6 ps to 127.3 ps
    * - Clock report, the partition alone with its functional SDC, mean
        (minimum to maximum) (run clock-7)
      - 220.3 ps (203.0 to 238.6)
@@ -573,8 +574,10 @@ view that margin covers the view's remaining optimism of at most 5.8 ps on an
 output and leaves at least 4.2 ps in flat timing on those outputs. An
 integrator who times the copies by the FF view keeps the same 10 ps hold margin
 on the paths that leave a copy, and takes flat timing as the final word on
-them. In flat timing the worst hold slack across a partition edge is +2.5 ps
-at FF, on that poison report path (run flat-8).
+them. On the top of run eco-8, repaired on the earlier view, the worst hold
+slack across a partition edge in flat timing is +2.5 ps at FF, on that poison
+report path (run flat-8). On the top of run clean-2, repaired on the fixed
+view, it is +9.5 ps at FF (run clean-2, on the netlists of run so-top-7).
 
 Estimates
 =========
@@ -636,13 +639,13 @@ not on any chain.
      - Flops
    * - Top chain 0
      - ``clk``
-     - 6,155 (run checks-4)
+     - 6,155 (run checks-5)
    * - Top chain 1
      - ``pclk``
-     - 93 (run checks-4)
+     - 93 (run checks-5)
    * - Two chains of each bank
      - ``clk``
-     - 1,708 and 1,709, the latter inverting (run scan-3)
+     - 1,708 and 1,709 (run checks-5), the latter inverting (run scan-3)
 
 The ten chains hold 19,916 flops. A pattern shifted through every chain of the
 final netlists was compared at ``scan_out`` and passed (run scan-7).
@@ -650,17 +653,20 @@ final netlists was compared at ``scan_out`` and passed (run scan-7).
 Open items
 ==========
 
-* The figures here come from builds made stage by stage. The flow has not yet
-  been run from a clean checkout through ``make signoff``, whose figures
-  replace these.
-* The views of the last build were written before the FF view read the cells
-  at the low end of their capacitance range, and the top of run eco-8 was
-  repaired on that earlier view. The top has not yet been built and timed on
-  the fixed view.
+* The flow has been run from a clean checkout through ``make signoff`` (run
+  clean-2). The partition passed sign-off there (run so-bank-4). The top
+  failed its slew check at SS on two pins, before commit ee637d5 (run
+  so-top-7) and after it (run so-top-8). The top rebuilt from its ECO on after
+  commit 8e1df83 has not yet passed sign-off, and until it does, the top's
+  figures from the ECO on come from the earlier build of run eco-8.
+* The partition's views of run clean-2 read the FF corner with the cells at
+  the low end of their capacitance range. The top of run eco-8, whose figures
+  are quoted here, was repaired on the earlier view.
 * The hold margin across the partition edge is +2.5 ps in flat timing at FF
-  (run flat-8).
+  on the top of run eco-8 (run flat-8), and +9.5 ps on the top of run clean-2
+  repaired on the fixed view (run clean-2, on the netlists of run so-top-7).
 * The north copies lie 0.024 um off the top's row grid, since the top's
-  channel is not a whole number of 2.16 um (run rebuild-4).
+  channel is not a whole number of 2.16 um (run clean-2).
 * The SRAMs have a typical timing view only and no layout. A product needs the
   memories' own views and layout.
 * DRC of the top ran on 125 of the die's 624 windows (run so-top-6).
