@@ -278,7 +278,8 @@ has been run on the RTL, and the state column gives the result.
      - The fixed view reads that path at +3.6 ps against +2.5 flat and the
        bank's outputs at +0.3 ps on average (view-2). On the top rebuilt
        with the fixed views, flat timing reads +9.5 ps across partition
-       edges at func FF (clean-2, so-top-7's netlists).
+       edges at func FF (clean-2, so-top-7's netlists) and +7.5 ps after the
+       top's last ECO (flat-9).
 
 The review also noted a budget risk that is not a fault. Edge 7 of the lookup
 path (correction, compare and way select) is estimated at about 1.0 ns of the

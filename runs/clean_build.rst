@@ -8,47 +8,60 @@ and 14 at the top). It built both levels from RTL to GDS, ECOs included, ran the
 the top's layout, then the top's, then every own check and the hand-off. It took 122 minutes.
 
 Every step passed except the top's electrical check, so the top's run (so-top-7) failed. The ECO stage
-was then corrected (commit ee637d5) and make, run again in the same clone after a fast-forward to that
-commit, rebuilt only the stages whose inputs changed: the bank's ECO, which again found nothing to repair
+was then corrected twice (commits ee637d5 and 8e1df83), and make, run again in the same clone after a
+fast-forward to each commit, rebuilt only the stages whose inputs changed: the bank's ECO, which again found nothing to repair
 and wrote the same database, and the top from its ECO onwards. The bank's sign-off run was not repeated
 (``make -o signoff-mje_bank``), since its database, stream and views are byte for byte those of its run.
+The last pass, from the top's ECO to its hand-off, took about 75 minutes, and the top's whole run then
+passed (so-top-9). Both levels' release bars were run after it (``make release``).
 
 
 Results
 -------
 
-============================== ===================================== =====================================
-item                           ``mje_bank`` (so-bank-4)              ``sargasso_mje`` (so-top-7)
-============================== ===================================== =====================================
-sign-off verdict               PASS, 27 checks; release PASS         FAIL, 27 passed, ``electrical`` failed
-                               (rel-bank-1)
-setup at SS                    +22.3 ps                              +24.0 ps
-hold at FF                     +4.9 ps                               +6.5 ps
-worst slew                     301.8 ps                              327.2 ps (limit 320)
-power                          25.35 mW                              138.97 mW
-cells, synthesised             23,930                                37,457
-============================== ===================================== =====================================
+=============================== ============================ ======================== ========================
+item                            ``mje_bank`` (so-bank-4)     ``sargasso_mje``         ``sargasso_mje``
+                                                             (so-top-7, first pass)   (so-top-9, last pass)
+=============================== ============================ ======================== ========================
+sign-off verdict                PASS, 27 checks              FAIL, ``electrical``     PASS, 28 checks
+release bars                    PASS (rel-bank-1)                                     see rel-top-1
+setup at SS                     +22.3 ps                     +24.0 ps                 +18.5 ps
+hold at FF                      +4.9 ps                      +6.5 ps                  +6.8 ps
+worst slew at SS (limit 320)    301.8 ps                     327.2 ps                 297.2 ps
+static IR drop                  0.29% VDD, 0.27% VSS                                  1.27% VDD, 1.33% VSS
+power                           25.35 mW                     138.97 mW                138.99 mW
+cells, synthesised              23,930                       37,457                   37,457
+cells in sign-off's count       20,812                                                34,660
+=============================== ============================ ======================== ========================
 
-The own checks of the first pass all passed on so-top-7's netlists:
+The own checks passed on the netlists of both passes. Those of the last pass (flat-9, clock-8,
+scan-8, nl-8, xcheck-8, stream-2, eco-probe-2), with the first pass's where they differ:
 
-================================== ==================================================================
-check                              result
-================================== ==================================================================
-flat timing, func SS               setup +22.5 ps, register to register +30.3, across edges +246.3
-flat timing, func FF               hold +3.8 ps register to register, +9.5 across edges, +12.1 at ports
-flat timing, shift SS and FF       pass, hold +15.3 ps at SS
-clock report                       ``clk`` registers of both levels 376.0 to 476.5 ps at SS (100.5 ps)
-scan flush                         bank 2 chains, top 10 chains with 19,916 flops, all flushed
-lookup bound, both netlists        11 cycles (bound 11)
-four-state check                   RTL and both netlists pass
-stream repeat                      both levels give the same bytes
-ECO parasitics probe               260 split nets timed with their new load
-utilisation, SLVT, floorplan       bank 56.5% placed, 0.0% SLVT, channels 5.42 um, every item ok
-================================== ==================================================================
+==================================== ================================================================
+check                                result
+==================================== ================================================================
+flat timing, func SS                 setup +18.5 ps overall and at ports, +37.2 register to
+                                     register, +249.0 across partition edges
+flat timing, func FF                 hold +3.8 ps register to register (inside ``u_bank0``), +7.5
+                                     across partition edges, +12.8 at ports (first pass +3.8, +9.5,
+                                     +12.1)
+flat timing, shift SS and FF         pass, hold +15.4 ps at SS and +3.8 ps at FF
+clock report                         ``clk`` registers of both levels 378.1 to 475.5 ps at SS
+                                     (97.4 ps), 223.5 to 276.4 ps at FF (first pass 100.5 ps at SS)
+scan flush                           bank 2 chains, top 10 chains with 19,916 flops, all flushed
+lookup bound, both netlists          11 cycles (bound 11)
+four-state check                     RTL and both netlists pass
+stream repeat                        both levels give the same bytes
+ECO parasitics probe                 260 split nets timed with their new load
+utilisation, SLVT, floorplan         bank 56.5% placed, top 55.8% of the spine, 0.0% SLVT,
+                                     channels 5.42 um, every item ok (first pass, placement unchanged)
+==================================== ================================================================
 
-The partition-edge hold at func FF in flat timing is +9.5 ps, against +2.5 ps in flat-7 before the
-FF view was corrected (review DR-20), and the top, timed with that view, repaired those paths to its
-10 ps margin.
+The partition-edge hold at func FF in flat timing is +7.5 ps, against +2.5 ps in flat-7 before the
+FF view was corrected (review DR-20); the top, timed with that view, repaired those paths to its
+10 ps margin. The worst hold path in flat timing lies inside ``u_bank0`` (``b_set[2]`` into
+``u_gc_queue/entries[286]``, +3.8 ps), 1.1 ps under the bank's own +4.9 ps. The worst paths of both
+levels and of flat timing are in ``runs/excerpts/`` (``make excerpts``).
 
 The miss and its fix
 --------------------
@@ -68,8 +81,10 @@ The second pass (so-top-8) failed the same check on two other pins, the inverter
 ``lq_set[10]`` at 322.3 ps (under 304 ps before the reroute, so not sized) and the ``test_mode`` net
 into ``test_mode_north_buffer`` at 320.5 ps, whose driver had been sized and which repair_design, on
 placement estimates, had left within its 10% margin. The run was stopped there. The ECO now sizes
-within 10% of the limit and repairs slew with a fifth of it kept back (commit 8e1df83), and make
-rebuilds the top from its ECO again. Until that run passes, the miss stands in ``signoff/pending``.
+within 10% of the limit (80 drivers) and the top's repair_design keeps a fifth of the limit back (86
+slew misses, 120 buffers in 78 nets), with 47 hold buffers (commit 8e1df83). After every wire was
+rerouted the worst slew is 297.2 ps (so-top-9), and setup at SS fell from +24.0 to +18.5 ps, on the
+journal's ``jr_tready`` input into its output clock gate.
 
 Repeatability
 -------------

@@ -51,10 +51,13 @@ eco-8 top, corrected view         +3.6         +2.5         +0.3 on average, -1.
 (view-2)
 top rebuilt on corrected views    repaired     +9.5         worst edge path in flat timing
 (clean-2, so-top-7)               to 10
+same, last ECO (so-top-9,         repaired     +7.5         worst edge path in flat timing
+flat-9)                           to 10
 ================================= ============ ============ ===================================
 
 With the views as built the top repaired these paths to 10 ps in its own timing and left 2.5 ps in
-flat timing. Rebuilt on the corrected views, flat timing reads +9.5 ps across the partition edges.
+flat timing. Rebuilt on the corrected views, flat timing reads +9.5 ps across the partition edges, and +7.5 ps
+after the top's last ECO (flat-9).
 The view still reads a few outputs up to 5.8 ps better than flat timing (view-2), so the top keeps
 its 10 ps hold margin on them.
 

@@ -83,3 +83,12 @@ so-bank-4,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-2: whole sign-o
 rel-bank-1,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-2: signoff run --release on the so-bank-4 database: SIGNOFF PASS (28 passed with the record compared)
 so-top-7,sargasso_mje,signoff,0.024,0.000,0.006,,0,5698,37457,clean-2: whole sign-off run --record on the ECO of 1554aa0: SIGNOFF FAIL (27 passed); electrical: place5200/Y 327.2 ps and place5163/Y 320.7 ps (APB mask nets, 319 ps before the reroute); IR pass at 138.97 mW; own checks of clean-2 all pass (flat hold +3.8 ps at func FF, +9.5 ps across partition edges)
 so-top-8,sargasso_mje,signoff,,,,,,,,clean-2 after ee637d5 (56 drivers sized within 5% of the limit): stopped after its first checks; electrical failed on g_row[1].u_request/_237_/Y 322.3 ps and test_mode_north_buffer/A 320.5 ps
+so-top-9,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-2 with the top rebuilt by make from its ECO after 8e1df83 (80 drivers sized within 10% of the slew limit; repair_design slew margin 20: 120 buffers; 47 hold buffers; 1007 nets; full reroute clean): whole sign-off run --record: SIGNOFF PASS (28 passed); slew 297.2 ps; IR 1.268/1.327% at 138.99 mW; 34660 cells in sign-off's count
+flat-9,sargasso_mje,flat,0.0185,,0.0038,,,,,clean-2 last pass (so-top-9 netlists): every path judged, all four sessions pass; func FF hold +3.8 ps inside u_bank0, +7.5 ps across partition edges, +12.8 ps at ports; func SS setup +18.5 ps
+clock-8,both,checks,,,,,,,,clean-2 last pass: clk registers of both levels 378.1 to 475.5 ps at SS (97.4 ps), 223.5 to 276.4 ps at FF; bank alone 35.6 ps span at SS; PASS
+scan-8,both,checks,,,,,,,,clean-2 last pass: bank 2 chains, top 10 chains 19916 flops, all flushed: PASS
+nl-8,sargasso_mje,checks,,,,,,,,clean-2 last pass: lookup_cycles 11 (bound 11) on both levels' final netlists: PASS
+xcheck-8,both,checks,,,,,,,,clean-2 last pass: four-state check on the RTL and on both final netlists: PASS
+stream-2,both,checks,,,,,,,,clean-2 last pass: make stream-repeat: both levels streamed again from their DEF give the same bytes: PASS
+eco-probe-2,mje_bank,checks,,,,,,,,clean-2: make eco-probe on the bank's filled database: 260 split nets timed with their new load: PASS
+checks-5,both,checks,,,,,,,,clean-2: make checks: bank 56.5% placed, top 55.8% of the spine, SLVT 0.0%, channels 5.42 um, floorplan items ok: PASS

@@ -19,16 +19,16 @@ sargasso_mje,bench_cycles,17668
 sargasso_mje,bench_evictions_per_kcycle,1738
 sargasso_mje,bench_lookup_cycles,11
 sargasso_mje,bench_updates_per_kcycle,1750
-sargasso_mje,cell_area_um2,5688.91
+sargasso_mje,cell_area_um2,5717.31
 sargasso_mje,core_area_um2,59227.5
 sargasso_mje,die_area_um2,61350.3
 sargasso_mje,excepted_endpoints,348
 sargasso_mje,exceptions,15
-sargasso_mje,hold_slack_ns,0.005325
+sargasso_mje,hold_slack_ns,0.006763
 sargasso_mje,max_delays_ns,1.176
 sargasso_mje,period_ns,1.176
-sargasso_mje,power_mw,138.946
-sargasso_mje,setup_slack_ns,0.020582
+sargasso_mje,power_mw,138.987
+sargasso_mje,setup_slack_ns,0.018534
 sargasso_mje,synth_cells,37457
 sargasso_mje,timed_endpoints,28284
-sargasso_mje,wire_length_um,407880
+sargasso_mje,wire_length_um,402488

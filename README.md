@@ -9,41 +9,41 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 
 ![Top level after routing](runs/sargasso_mje_route.png)
 
-**State: the bank is signed off from a clean build; the top is open on slew.** One `make signoff`
+**State: both levels are signed off from a clean build (SIGNOFF PASS).** One `make signoff`
 from a fresh clone of commit 1554aa0 (run clean-2, 122 minutes) rebuilt both levels from RTL to
-GDS. The bank's whole `signoff run` passes (so-bank-4) and so do its release bars (rel-bank-1). The
-top's run passed 27 checks and failed `electrical` on two pins at 327 and 321 ps against 320 ps
-(so-top-7). Its ECO stage was corrected twice (commits ee637d5 and 8e1df83) and make rebuilds the
-top from its ECO onwards; the second correction's run is under way, and the miss stands in
-`signoff/pending`. Every own check of clean-2 passes. The RTL is frozen at `MJE_QUEUE_DEPTH` = 7
-(commit 05f4bdf). The specification is [doc/specification.rst](doc/specification.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst), the hand-off in
-[doc/integration.rst](doc/integration.rst).
+GDS. The bank's whole `signoff run` passed (so-bank-4) and so do its release bars (rel-bank-1). The
+top's run failed `electrical` on two pins over the 320 ps slew limit (so-top-7). Its ECO stage was
+corrected (commits ee637d5 and 8e1df83), and make rebuilt the top from its ECO onwards in the same
+clone, where the top's whole run passes 28 checks (so-top-9). The top's release bars were run after it (rel-top-1, see below). Every own check on the final netlists passes, and the whole `make signoff` of that pass ended without an error (75 minutes). The RTL is frozen at
+`MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
+[doc/specification.rst](doc/specification.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
 Every figure comes from run clean-2 (`runs/clean_build.rst`): the bank and the top up to its ECO
-built from commit 1554aa0, the top's ECO from commit ee637d5 where so-top-8 is named. Run names are
+built from commit 1554aa0, the top from its ECO onwards from commit 8e1df83 (so-top-9 and the own
+checks after it). Run names are
 as in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| update rate, both ports full, random pages: at least 1,600 per 1,000 cycles | 1,750 | bench `+test=rate`, sign-off's seed, so-bank-4 and so-top-7 |
-| lookup request to reply, farthest bank: at most 11 cycles | 11 on every bank in the bench; 11 on the final netlists of both levels together | so-bank-4, so-top-7; `make netlist-latency` in clean-2 |
-| `clk` 850 MHz (1.176 ns) at SS, setup | bank +22.3 ps; top +24.0 ps (partition by its Liberty view); flat across both levels +22.5 ps, partition edges +246 ps | so-bank-4; so-top-7; flat timing in clean-2 |
-| hold at FF | bank +4.9 ps; top +6.5 ps; flat +3.8 ps register to register, +9.5 ps across partition edges, +12.1 ps at ports | so-bank-4; so-top-7; flat timing in clean-2 |
-| slew at most 320 ps | bank 301.8 ps; top **327.2 ps (open)** | so-bank-4; so-top-7 |
-| cells: bank about 24,000, top about 16,000 (first estimate) | bank 23,930 synthesised; top's own logic 37,457 synthesised (the corrected plan by unit is in the specification's section "Size budget") | so-bank-4; so-top-7 |
+| update rate, both ports full, random pages: at least 1,600 per 1,000 cycles | 1,750 | bench `+test=rate`, sign-off's seed, so-bank-4 and so-top-9 |
+| lookup request to reply, farthest bank: at most 11 cycles | 11 on every bank in the bench; 11 on the final netlists of both levels together | so-bank-4, so-top-9; `make netlist-latency` (nl-8) |
+| `clk` 850 MHz (1.176 ns) at SS, setup | bank +22.3 ps; top +18.5 ps (partition by its Liberty view); flat across both levels +18.5 ps, partition edges +249.0 ps | so-bank-4; so-top-9; flat-9 |
+| hold at FF | bank +4.9 ps; top +6.8 ps; flat +3.8 ps register to register (inside `u_bank0`), +7.5 ps across partition edges, +12.8 ps at ports | so-bank-4; so-top-9; flat-9 |
+| slew at most 320 ps | bank 301.8 ps; top 297.2 ps (so-top-7 read 327.2 ps before the ECO's correction) | so-bank-4; so-top-9 |
+| cells: bank about 24,000, top about 16,000 (first estimate) | bank 23,930 synthesised; top's own logic 37,457 synthesised, 34,660 in sign-off's count (the corrected plan by unit is in the specification's section "Size budget") | so-bank-4; so-top-9 |
 | SRAMs: 20 | 20 (16 in the banks, 4 at the top) | clean-2 synthesis |
 | partition outline: 1.2 tall to 1 wide at 56%, at most 10,881 um2 | 95.04 x 114.48 um (10,880 um2), 56.5% placed | so-bank-4 goal `die_area_um2`; `make checks` in clean-2 |
 | channels between partitions: at most 10 um | 5.42 um | `make checks` in clean-2 |
 | SLVT at most 32% of cells | 0.0% at both levels | `make checks` in clean-2 |
-| static IR drop: bank 1.0%, top 2.0% of the supply | bank 0.29%; top passes at 138.97 mW | so-bank-4; so-top-7 |
-| clock skew and latency | bank 14.9 ps port skew, 203 ps mean arrival at SS; registers of both levels on `clk` span 100.5 ps at SS | so-bank-4; `make clock-report` in clean-2 |
-| coverage: 90% of lines and branches | bank 100% and 100%; top passes | so-bank-4; so-top-7 |
-| mutants: 85% of all, 70% of control | bank 28 of 30, 20 of 20; top passes | so-bank-4; so-top-7 |
-| scan: every flop on a chain, flushed | bank 2 chains (1,708 and 1,709 flops); top 10 chains, 19,916 flops with the four partitions, all flushed | `make scan-flush` in clean-2 |
-| one stream for one database | both levels streamed again give the same bytes | `make stream-repeat` in clean-2 |
+| static IR drop: bank 1.0%, top 2.0% of the supply | bank 0.29%; top 1.27% VDD, 1.33% VSS at 138.99 mW, each partition at its own run's 25.35 mW | so-bank-4; so-top-9 |
+| clock skew and latency | bank 14.9 ps port skew, 203 ps mean arrival at SS; top 41.5 ps port skew, 396 ps mean arrival, clock slew 44.7 ps at TT; registers of both levels on `clk` span 97.4 ps at SS (378.1 to 475.5 ps) | so-bank-4; so-top-9; clock-8 |
+| coverage: 90% of lines and branches | bank 100% and 100%; top 99.25% and 99.11% | so-bank-4; so-top-9 |
+| mutants: 85% of all, 70% of control | bank 28 of 30, 20 of 20; top 29 of 30, 19 of 20 | so-bank-4; so-top-9 |
+| scan: every flop on a chain, flushed | bank 2 chains (1,708 and 1,709 flops); top 10 chains, 19,916 flops with the four partitions, all flushed | `make scan-flush` (scan-8) |
+| one stream for one database | both levels streamed again give the same bytes | `make stream-repeat` (stream-2) |
 
 ## What is closed and what is open
 
@@ -55,23 +55,21 @@ Closed:
 - the bench, coverage and mutants at both levels; the survivors are argued in `runs/function.rst`;
 - constraints for `func` and `shift` at both levels, the flow from synthesis to GDS and the
   hand-off views (`make handoff`, with SHA256SUMS);
-- the bank partition from a clean build: sign-off PASS (so-bank-4) and release PASS (rel-bank-1);
-- the project's own checks on clean-2's netlists: four-state reset check (RTL and both netlists),
+- both levels from a clean build: the bank's sign-off PASS (so-bank-4) and release PASS
+  (rel-bank-1), the top's sign-off PASS (so-top-9);
+- the project's own checks on the final netlists (after so-top-9): four-state reset check (RTL and both netlists),
   scan flush, flat timing in every mode at SS and FF with every path judged, clock report, lookup
   bound, utilisation, SLVT share, channels and pin edges, stream repeat and the ECO parasitics probe.
 
-Open, by class:
+Open: nothing in `signoff/pending`, which is empty. By class: timing, electrical, IR, DRC, LVS,
+clocks and function have no open item. DRC ran on the 125 of the die's 624 windows that sign-off
+drew (its default seed) and found no judged marker; sign-off has no antenna rules for the kit.
 
-- electrical: the top's slew after the ECO's full reroute (`signoff/pending`, figures above). The
-  ECO of commit 8e1df83 sizes every buffer or inverter within 10% of the limit on the extracted
-  figures and repairs slew with a fifth of the limit kept back; its run is not yet signed off;
-- release: `signoff run --release` at the top waits for the electrical item;
-- timing, IR, DRC, LVS, clocks and function: no open item. DRC ran on the 125 of the die's 624
-  windows that sign-off drew (its default seed) and found no judged marker; sign-off has no antenna
-  rules for the kit.
-
-Known weaknesses, not failing: the FF timing view of the bank still reads some partition outputs
-up to 5.8 ps better than flat timing (view-2), so the top keeps its 10 ps hold margin there; the
+Known weaknesses, not failing: flat timing reads hold inside a partition copy at +3.8 ps at FF
+(`u_bank0/b_set[2]` into its GC queue), 1.1 ps under the bank's own +4.9 ps; the FF timing view of
+the bank still reads some partition outputs up to 5.8 ps better than flat timing (view-2), so the
+top keeps its 10 ps hold margin there; the top's ECO reroutes every wire, which moves long-wire slews
+by up to 8 ps, so its slew repair keeps a fifth of the limit back; the
 north partition copies stand 0.024 um off the top's row grid (the integration notes); the CI run
 has not been timed on a fresh clone with an empty HOME in this pass.
 
