@@ -10,6 +10,11 @@ timing views. Top signals use M2 to M7; M8 and M9 carry only the supply mesh. Th
 clock stage leaves routing obstructions on M1 to M6 over each partition but for a
 1 um strip along its pin edge, so that top wiring crosses a partition on M7 alone.
 
+The latest build of these stages is the clean build clean-2, recorded in ``runs/clean_build.rst``.
+Its first ECO left two slew misses after the full reroute (so-top-7), its second two others
+(so-top-8), and the third, with drivers sized within 10% of the limit and slew repaired with a fifth
+of it kept back (commit 8e1df83), passed (so-top-9). The sections below record the earlier builds.
+
 The top was built again from its floorplan in this pass (run rebuild-4), on the flow of commit
 afddc40: its supply mesh changed (2.0 um M8 and M9 straps every 7.2 um per rail, M5 straps over the
 memories, review DR-14) and its ECO now estimates the nets that it changes. The sections up to
