@@ -24,7 +24,7 @@ item                            ``mje_bank`` (so-bank-4)     ``sargasso_mje``   
                                                              (so-top-7, first pass)   (so-top-9, last pass)
 =============================== ============================ ======================== ========================
 sign-off verdict                PASS, 27 checks              FAIL, ``electrical``     PASS, 28 checks
-release bars                    PASS (rel-bank-1)                                     see rel-top-1
+release bars                    PASS (rel-bank-1)                                     PASS (rel-top-1)
 setup at SS                     +22.3 ps                     +24.0 ps                 +18.5 ps
 hold at FF                      +4.9 ps                      +6.5 ps                  +6.8 ps
 worst slew at SS (limit 320)    301.8 ps                     327.2 ps                 297.2 ps

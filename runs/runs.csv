@@ -92,3 +92,4 @@ xcheck-8,both,checks,,,,,,,,clean-2 last pass: four-state check on the RTL and o
 stream-2,both,checks,,,,,,,,clean-2 last pass: make stream-repeat: both levels streamed again from their DEF give the same bytes: PASS
 eco-probe-2,mje_bank,checks,,,,,,,,clean-2: make eco-probe on the bank's filled database: 260 split nets timed with their new load: PASS
 checks-5,both,checks,,,,,,,,clean-2: make checks: bank 56.5% placed, top 55.8% of the spine, SLVT 0.0%, channels 5.42 um, floorplan items ok: PASS
+rel-top-1,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-2 last pass: signoff run --release on the so-top-9 database with the record compared: SIGNOFF PASS (29 passed)

@@ -14,10 +14,22 @@ from a fresh clone of commit 1554aa0 (run clean-2, 122 minutes) rebuilt both lev
 GDS. The bank's whole `signoff run` passed (so-bank-4) and so do its release bars (rel-bank-1). The
 top's run failed `electrical` on two pins over the 320 ps slew limit (so-top-7). Its ECO stage was
 corrected (commits ee637d5 and 8e1df83), and make rebuilt the top from its ECO onwards in the same
-clone, where the top's whole run passes 28 checks (so-top-9). The top's release bars were run after it (rel-top-1, see below). Every own check on the final netlists passes, and the whole `make signoff` of that pass ended without an error (75 minutes). The RTL is frozen at
+clone, where the top's whole run passes 28 checks (so-top-9). Both levels' release bars pass on that build (`signoff run --release`: rel-bank-1, 28 checks; rel-top-1, 29 checks). Every own check on the final netlists passes, and the whole `make signoff` of that pass ended without an error (75 minutes). The RTL is frozen at
 `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It rests on the clean build clean-2 (`runs/clean_build.rst`):
+`make signoff` from a fresh clone of commit 1554aa0, with the top rebuilt by make from its ECO on
+the flow of commit 8e1df83, the sign-off runs so-bank-4 and so-top-9 recorded in `runs/signoff.csv`,
+and the release runs rel-bank-1 and rel-top-1, which pass with nothing open. Both levels are signed
+off, and `make handoff` writes the hand-off views of that build with their checksums. Items that
+stay open are listed below under "What is closed and what is open": the CI run has not been timed
+on a fresh clone with an empty HOME in this release, and the integration notes still quote the
+top's post-ECO figures (IR, mean clock arrivals, per-copy flat figures) from the earlier build
+eco-8, each naming its run.
 
 ## Targets and results
 
@@ -56,7 +68,7 @@ Closed:
 - constraints for `func` and `shift` at both levels, the flow from synthesis to GDS and the
   hand-off views (`make handoff`, with SHA256SUMS);
 - both levels from a clean build: the bank's sign-off PASS (so-bank-4) and release PASS
-  (rel-bank-1), the top's sign-off PASS (so-top-9);
+  (rel-bank-1), the top's sign-off PASS (so-top-9) and release PASS (rel-top-1);
 - the project's own checks on the final netlists (after so-top-9): four-state reset check (RTL and both netlists),
   scan flush, flat timing in every mode at SS and FF with every path judged, clock report, lookup
   bound, utilisation, SLVT share, channels and pin edges, stream repeat and the ECO parasitics probe.
