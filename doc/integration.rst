@@ -11,12 +11,13 @@ are specified in the document *Sargasso-MJE interface*, and the floorplan,
 clocking and budgets in the document *Sargasso-MJE specification*.
 
 Each figure below names the run that made it, as the run records name it.
-Figures of the partition come from run clean-2, which built both levels
-through ``make signoff`` from a clean checkout, and from its database signed
-off in run so-bank-4. Figures of the top's floorplan, placement and clock tree
-also come from run clean-2. The top of run clean-2 has not yet passed sign-off
-(see Open items), so figures of the top from its ECO on still come from its
-database of run eco-8, signed off in run so-top-6.
+Figures of both levels come from run clean-2, which built both levels through
+``make signoff`` from a clean checkout, and from its databases signed off in
+runs so-bank-4 and so-top-9. In run clean-2 the top first failed its slew
+check at SS on two pins, before commit ee637d5 (run so-top-7) and after it
+(run so-top-8). The top rebuilt from its ECO on after commit 8e1df83 passed
+sign-off (run so-top-9), and figures of the top from its ECO on come from
+that database.
 
 Clocks and resets
 =================
@@ -83,9 +84,10 @@ Port timing
 ===========
 
 The budgets below are the delays outside the block. They are measured from the
-mean clock arrival over the block's own registers, which sign-off puts at
-391.7 ps at SS and 232.2 ps at FF on ``clk``, and at 129.3 ps and 76.4 ps on
-``pclk`` (run so-top-6). The inside budget is the period less the 35 ps setup
+mean clock arrival over the block's port registers (501 on ``clk`` and 85 on
+``pclk``), which sign-off puts at
+396.1 ps at SS and 235.5 ps at FF on ``clk``, and at 128.9 ps and 76.7 ps on
+``pclk`` (run so-top-9). The inside budget is the period less the 35 ps setup
 uncertainty and the outside delay. The minimum outside delay is 0 on all ports.
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF
 load.
@@ -139,10 +141,11 @@ In the shift mode every port has 4,000 ps outside the block on each side of
 the 10,000 ps period.
 
 All ports are registered inside the block, so no path runs from an input to an
-output. In flat timing across both levels the worst port paths have +20.6 ps
-of setup at SS (``jr_tready`` into the journal's output clock gate) and
-+5.3 ps of hold at FF (``hu_ppn[31]`` into the host port), the figures of
-sign-off's own timing of the top (runs flat-8 and so-top-6).
+output. In flat timing across both levels the worst port paths have +18.5 ps
+of setup at SS, from ``jr_tready`` into the journal's output clock gate, and
++12.8 ps of hold at FF, from ``gu_ppn[31]`` into the GC port (run flat-9).
+Sign-off's own timing of the top reads the same setup path at +18.5 ps (run
+so-top-9).
 
 Pins
 ====
@@ -167,7 +170,7 @@ and 226 on the north edge, on M5 and M7, and the supply pins ``VDD`` and
 ``VSS`` as 35 M9 straps each, 2.0 um wide (abstract of run clean-2). Signals
 inside the block use M2 to M7, and the block's power mesh on M8 and M9 ends at
 the supply pins. Measured from the supply pins, the static IR drop of the top
-is 1.268% on ``VDD`` and 1.327% on ``VSS`` (run so-top-6) against its limit of
+is 1.268% on ``VDD`` and 1.327% on ``VSS`` (run so-top-9) against its limit of
 2.0%, and that inside a partition 0.29% on ``VDD`` and 0.27% on ``VSS`` (run
 so-bank-4) against its limit of 1.0%. The two levels together are allowed 3%.
 
@@ -291,7 +294,7 @@ of the core, on either side of the spine. Its script asks for a channel of
 2.16 um, so ``place_macro`` moved them up by 0.024 um to put their pins on the
 M4 tracks (run clean-2). The channel between the copies of a column is
 5.42 um (run checks-5), and the north copies lie 0.024 um off the top's row
-grid. The top's router check found no violation (run so-top-6).
+grid. The top's router check found no violation (run so-top-9).
 
 The top's clock stage leaves routing obstructions on M1 to M6 over each copy
 but for a 1 um strip along its pin edge. Top wiring therefore crosses a copy on
@@ -307,10 +310,10 @@ specification gives under "Power grid and IR drop".
 
 Sign-off loads each copy in the top's power and IR analysis with its own
 sign-off run's power, which is 25.35 mW at TT on the bench's workload (run
-so-bank-4). The four copies thus carry 101.4 mW of the top's 138.9 mW (run
-so-top-6). The lowest voltages of the top lie at the copies, 8.88 mV of drop
-on ``VDD`` at ``u_bank1`` and 9.29 mV on ``VSS`` at ``u_bank0`` (runs ir-fill-1
-and so-top-4). The top's check of the levels requires the partition's own run
+so-bank-4). The four copies thus carry 101.4 mW of the top's 139.0 mW (run
+so-top-9). The lowest voltages of the top lie at the copies, 8.88 mV of drop
+on ``VDD`` at ``u_bank1`` and 9.29 mV on ``VSS`` at ``u_bank0`` (run
+so-top-9). The top's check of the levels requires the partition's own run
 to pass on the same GDS.
 
 Partition budgets
@@ -412,9 +415,9 @@ The partition meets these budgets in its own sign-off with +22.3 ps of setup at
 SS and +4.9 ps of hold at FF, the latter on the input ``ij_mask[24]`` (run
 so-bank-4). Flat timing times every copy in its own placement, with its own
 wires and the top's real registers in place of the budgets. The worst path
-into and out of each copy meets timing in all four placements (run flat-8).
+into and out of each copy meets timing in all four placements (run flat-9).
 
-.. list-table:: Worst slack into and out of each copy in flat timing, ``func`` (run flat-8)
+.. list-table:: Worst slack into and out of each copy in flat timing, ``func`` (run flat-9)
    :header-rows: 1
    :widths: 14 22 16 16 16 16
 
@@ -426,36 +429,36 @@ into and out of each copy meets timing in all four placements (run flat-8).
      - Hold out of, FF
    * - ``u_bank0``
      - south-west, R0
-     - +243.3 ps
-     - +747.0 ps
-     - +32.6 ps
-     - +4.8 ps
+     - +364.5 ps
+     - +756.8 ps
+     - +31.9 ps
+     - +7.6 ps
    * - ``u_bank1``
      - south-east, MY
-     - +342.9 ps
-     - +741.7 ps
-     - +33.3 ps
-     - +4.3 ps
+     - +249.0 ps
+     - +762.2 ps
+     - +35.0 ps
+     - +9.0 ps
    * - ``u_bank2``
      - north-west, R0
-     - +219.2 ps
-     - +667.4 ps
-     - +82.0 ps
-     - +2.5 ps
+     - +257.3 ps
+     - +683.2 ps
+     - +74.4 ps
+     - +8.0 ps
    * - ``u_bank3``
      - north-east, MY
-     - +254.8 ps
-     - +656.8 ps
-     - +80.0 ps
-     - +4.4 ps
+     - +254.5 ps
+     - +663.7 ps
+     - +71.8 ps
+     - +7.5 ps
 
 The worst setup path into each copy runs from the reset tree to the copy's
 eviction queue clock gate, and the worst setup path out of it from the copy's
 last scan flop to the top's ``scan_out`` port. The worst hold paths out of the
-copies run into the reply stations, from ``lr_ppn`` bits and, in ``u_bank2``,
-from the poison report. In the shift mode the worst setup slack into or out of
-a copy is +5,529.0 ps (into ``u_bank3`` at SS), and the hold figures equal
-those of the table (run flat-8).
+copies run into the reply stations, from ``lr_ppn`` bits and, in ``u_bank0``,
+from ``ev_ppn[16]``. In the shift mode the worst setup slack into or out of a
+copy is +5,584.6 ps (into ``u_bank2`` at SS), and the hold figures equal those
+of the table (run flat-9).
 
 Clock insertion delay and skew
 ==============================
@@ -484,15 +487,15 @@ to 118.3 ps at FF (run clean-2).
      - 148.5 ps to 209.6 ps
      - 95.6 ps to 127.3 ps
    * - Clock report, the partition alone with its functional SDC, mean
-       (minimum to maximum) (run clock-7)
+       (minimum to maximum) (run clock-8)
      - 220.3 ps (203.0 to 238.6)
      - 129.8 ps (117.8 to 138.9)
 
 The clock report across both levels gives the arrival at every register from
 the top's ``clk`` pin, with the extracted parasitics of both levels (run
-clock-7).
+clock-8).
 
-.. list-table:: Clock arrival at the registers across both levels (run clock-7)
+.. list-table:: Clock arrival at the registers across both levels (run clock-8)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -502,52 +505,56 @@ clock-7).
      - FF mean
      - FF minimum to maximum
    * - Top's own registers on ``clk``
-     - 417.6 ps
-     - 359.5 to 440.1 ps
-     - 247.1 ps
-     - 211.7 to 266.2 ps
+     - 422.3 ps
+     - 378.1 to 475.5 ps
+     - 250.6 ps
+     - 224.6 to 276.4 ps
    * - ``u_bank0`` registers
-     - 401.3 ps
-     - 384.0 to 419.5 ps
-     - 236.0 ps
-     - 224.2 to 245.1 ps
+     - 403.6 ps
+     - 386.4 to 421.9 ps
+     - 238.1 ps
+     - 226.3 to 247.2 ps
    * - ``u_bank1`` registers
-     - 397.6 ps
-     - 380.4 to 415.9 ps
-     - 232.4 ps
-     - 220.5 to 241.5 ps
+     - 400.7 ps
+     - 383.4 to 419.0 ps
+     - 235.4 ps
+     - 223.5 to 244.4 ps
    * - ``u_bank2`` registers
-     - 392.9 ps
-     - 375.6 to 411.3 ps
-     - 235.8 ps
-     - 223.9 to 244.8 ps
+     - 402.4 ps
+     - 385.1 to 420.9 ps
+     - 243.3 ps
+     - 231.3 to 252.3 ps
    * - ``u_bank3`` registers
-     - 392.6 ps
-     - 375.2 to 411.0 ps
-     - 235.5 ps
-     - 223.6 to 244.6 ps
-   * - All registers on ``clk``
      - 402.8 ps
-     - 359.5 to 440.1 ps
-     - 238.7 ps
-     - 211.7 to 266.2 ps
+     - 385.4 to 421.2 ps
+     - 243.5 ps
+     - 231.6 to 252.6 ps
+   * - All registers on ``clk``
+     - 408.6 ps
+     - 378.1 to 475.5 ps
+     - 243.3 ps
+     - 223.5 to 276.4 ps
    * - Top's registers on ``pclk``
-     - 137.8 ps
-     - 134.8 to 141.4 ps
-     - 81.3 ps
-     - 79.1 to 83.8 ps
+     - 137.4 ps
+     - 134.5 to 140.5 ps
+     - 81.6 ps
+     - 79.3 to 84.0 ps
 
-The skew across both levels on ``clk`` is 80.6 ps at SS and 54.5 ps at FF, and
-the top's own registers span all of it. Each copy's registers span 35.5 ps to
-35.8 ps at SS and 20.9 ps to 21.0 ps at FF. The copies' means lie within 9 ps
-of each other and 16 ps to 25 ps before the mean of the top's own registers
-at SS, since that mean rose with the repairs after the clock stage (run
-clock-7).
+The skew across both levels on ``clk`` is 97.4 ps at SS and 52.9 ps at FF. The
+top's own registers span all of it at SS, and 51.9 ps of it at FF, where the
+earliest registers are those of ``u_bank1``. Each copy's registers span
+35.5 ps to 35.8 ps at SS and 20.9 ps to 21.0 ps at FF. The copies' means lie
+within 2.9 ps of each other and 18.7 ps to 21.6 ps before the mean of the
+top's own registers at SS, since that mean rose with the repairs after the
+clock stage (run clock-8).
 
 For the chip, the top's own timing views give its ``clk`` pin a clock tree path
-of 329.3 ps to 419.1 ps at SS and 195.1 ps to 253.5 ps at FF, and its ``pclk``
-pin 124.5 ps to 134.7 ps at SS and 73.4 ps to 79.8 ps at FF (views of run
-eco-8).
+of 155.3 ps to 417.8 ps at SS and 92.1 ps to 243.4 ps at FF, and its ``pclk``
+pin 96.6 ps to 105.6 ps at SS and 64.5 ps to 68.3 ps at FF (views of run
+clean-2). The minimum on ``clk`` is the path to a copy's ``clk`` pin, whose
+own insertion delay lies in the arcs of the copy's registers. The views are
+written without a driving cell on the clock ports, so the chip adds the delay
+of its own clock driver.
 
 Partition-edge hold and the fast view
 =====================================
@@ -569,15 +576,23 @@ to a copy at FF (commit ab41a1f). Read so, the same path has +3.6 ps against
 more slack than flat timing, and between 1.2 ps less and 5.8 ps more (run
 view-2).
 
-The top's ECO repairs hold to 10 ps on the view (run eco-8). With the fixed
-view that margin covers the view's remaining optimism of at most 5.8 ps on an
-output and leaves at least 4.2 ps in flat timing on those outputs. An
-integrator who times the copies by the FF view keeps the same 10 ps hold margin
-on the paths that leave a copy, and takes flat timing as the final word on
-them. On the top of run eco-8, repaired on the earlier view, the worst hold
-slack across a partition edge in flat timing is +2.5 ps at FF, on that poison
-report path (run flat-8). On the top of run clean-2, repaired on the fixed
-view, it is +9.5 ps at FF (run clean-2, on the netlists of run so-top-7).
+The top's ECO repairs hold to 10 ps on the view, with the extracted wires of
+the routed top and estimated wires for the nets it changes. It then reroutes
+every net, and the new wires take some of that margin back. On the top of run
+clean-2, repaired on the fixed view, the ECO reached +10.0 ps, and sign-off's
+own timing after the reroute reads +6.8 ps of hold at FF, on a path that
+leaves a copy, from ``ev_ppn[16]`` of ``u_bank0`` into reply station 0 (run
+so-top-9). Flat timing reads that path at +7.6 ps, and the worst hold slack
+across a partition edge at +7.5 ps at FF, from ``lr_ppn[12]`` of ``u_bank3``
+into reply station 3 (run flat-9). Both figures lie above the view's
+remaining optimism of at most 5.8 ps on an output. On the top of run
+eco-8, repaired on the earlier view, the worst hold slack across a partition
+edge in flat timing was +2.5 ps, on the poison report path of ``u_bank2``
+(run flat-8).
+
+An integrator who times the copies by the FF view keeps a hold margin of
+10 ps on the paths that leave a copy, and takes flat timing as the final word
+on them.
 
 Estimates
 =========
@@ -648,28 +663,18 @@ not on any chain.
      - 1,708 and 1,709 (run checks-5), the latter inverting (run scan-3)
 
 The ten chains hold 19,916 flops. A pattern shifted through every chain of the
-final netlists was compared at ``scan_out`` and passed (run scan-7).
+final netlists was compared at ``scan_out`` and passed (run scan-8).
 
 Open items
 ==========
 
-* The flow has been run from a clean checkout through ``make signoff`` (run
-  clean-2). The partition passed sign-off there (run so-bank-4). The top
-  failed its slew check at SS on two pins, before commit ee637d5 (run
-  so-top-7) and after it (run so-top-8). The top rebuilt from its ECO on after
-  commit 8e1df83 has not yet passed sign-off, and until it does, the top's
-  figures from the ECO on come from the earlier build of run eco-8.
-* The partition's views of run clean-2 read the FF corner with the cells at
-  the low end of their capacitance range. The top of run eco-8, whose figures
-  are quoted here, was repaired on the earlier view.
-* The hold margin across the partition edge is +2.5 ps in flat timing at FF
-  on the top of run eco-8 (run flat-8), and +9.5 ps on the top of run clean-2
-  repaired on the fixed view (run clean-2, on the netlists of run so-top-7).
+* The hold margin across the partition edge is +7.5 ps in flat timing at FF
+  on the top of run clean-2, repaired on the fixed view (run flat-9).
 * The north copies lie 0.024 um off the top's row grid, since the top's
   channel is not a whole number of 2.16 um (run clean-2).
 * The SRAMs have a typical timing view only and no layout. A product needs the
   memories' own views and layout.
-* DRC of the top ran on 125 of the die's 624 windows (run so-top-6).
+* DRC of the top ran on 125 of the die's 624 windows (run so-top-9).
 
 The other open items of the block are listed in the README, under its table of
 targets against measured results.
