@@ -6,31 +6,36 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 cores=14
+jobs=$((cores / 2))
 mkdir -p build/ci
 
 python3 -m pytest -q model
 
-# both levels side by side, each on half the cores
-pids=()
-for level in sargasso_mje mje_bank; do
-  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j $((cores / 2)) \
-    --out build/ci/$level > build/ci/$level.log 2>&1 &
-  pids+=($!)
-done
-status=0
-for pid in "${pids[@]}"; do
-  wait "$pid" || status=1
-done
-cat build/ci/sargasso_mje.log build/ci/mje_bank.log
-if [ "$status" -ne 0 ]; then
-  exit 1
-fi
-
-make -f scripts/checks.mk xcheck CHECKS_DIR=build/ci/checks
+# both levels read the same unzipped liberty, so it is made before they run side by side
+make libs
 
 # the flow runs at its pinned thread count, so results repeat
-make mje_bank-place mje_bank-checks
-signoff run signoff/mje_bank.toml --early build/mje_bank/place.odb -j $cores --out build/ci/mje_bank.early
+bank_checks() {
+  signoff run signoff/mje_bank.toml --only lock,design,bench,coverage,mutants -j $jobs --out build/ci/mje_bank
+  make -f scripts/checks.mk xcheck CHECKS_DIR=build/ci/checks
+  make mje_bank-place mje_bank-checks
+  signoff run signoff/mje_bank.toml --early build/mje_bank/place.odb -j $jobs --out build/ci/mje_bank.early
+}
 
-make sargasso_mje-synth
-signoff run signoff/sargasso_mje.toml --early build/sargasso_mje/synth.v -j $cores --out build/ci/sargasso_mje.early
+top_checks() {
+  signoff run signoff/sargasso_mje.toml --only lock,design,bench,coverage,mutants -j $jobs --out build/ci/sargasso_mje
+  make sargasso_mje-synth
+  signoff run signoff/sargasso_mje.toml --early build/sargasso_mje/synth.v -j $jobs --out build/ci/sargasso_mje.early
+}
+
+# each level on half the cores; a level stops at its first failure, the other goes on
+bank_checks > build/ci/mje_bank.log 2>&1 &
+bank_pid=$!
+top_checks > build/ci/sargasso_mje.log 2>&1 &
+top_pid=$!
+
+status=0
+wait "$bank_pid" || status=1
+wait "$top_pid" || status=1
+cat build/ci/mje_bank.log build/ci/sargasso_mje.log
+exit "$status"
