@@ -1,6 +1,23 @@
 Build from a clean checkout
 ===========================
 
+Run clean-3 is one ``make -j 2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 51b6d8b,
+with ``build/`` linked to an empty folder under ``/var/cache``. Its design, constraints, flow, scripts
+and sign-off configuration are those of release 1.0 and of commit 8e1df83 (``git diff 8e1df83
+51b6d8b`` touches only the integration notes). It took 120 minutes without a stop or a second pass and
+ended without an error: both levels were built from RTL to GDS, both sign-off runs passed (so-bank-5,
+27 checks; so-top-10, 28 checks), every own check passed and the hand-off was written. Recording left
+``runs/signoff.csv`` unchanged. The release bars were then run on that build, the bank with 6 jobs
+and the top with 8 side by side (rel-bank-2, 28 checks, and rel-top-2, 29 checks, both SIGNOFF PASS with the record compared).
+
+Clean-3 repeats clean-2 below. Every sign-off figure of both levels is the same but the bench's
+simulation time (92 figures of the bank, 100 of the top). Of the 30 files of ``build/handoff``, 24
+are byte for byte the same, and the six SPEF files differ only in their ``*DATE`` line. The flat
+timing and clock reports are byte for byte the same.
+
+Run clean-2
+-----------
+
 Run clean-2 is one ``make -j 2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 1554aa0, with
 ``build/`` linked to an empty folder under ``/var/cache``. The flow's thread counts are those of the
 Makefile (4 for synthesis to placement, 6 for the bank, 8 for the top, sign-off with 6 jobs at the bank

@@ -24,7 +24,7 @@ route-1,mje_bank,route,-0.018,-0.245,0.006,,2,6074,24075,extracted with sign-off
 eco-1,mje_bank,eco,-0.004,-0.015,0.008,,2,6078,24126,sign-off figures; repaired to zero; 2 resized and 51 hold buffers
 eco-2,mje_bank,eco,0.017,0.000,0.010,,2,,,repaired to 20 ps; 9 resized and 51 hold buffers; in-flow extraction; sign-off slack passes
 trial-gap,mje_bank,route,0.010,0.000,0.010,0,0,6111,24575,scratch floorplan with 0.27 um between stacked SRAMs; grt figures; route clean
-route-1,sargasso_mje,route,,,,,2267,,,detailed route ended with its session after three passes (17307, 2839, 2267 markers); no final database
+route-1,sargasso_mje,route,,,,,2267,,,"detailed route ended with its session after three passes (17307, 2839, 2267 markers); no final database"
 place-d7,mje_bank,place,0.101,0.000,,0,,5898,22038,scratch copy at depth 7 with the SRAM gap (flow of 4ba42f0); not kept in build/
 synth-4,mje_bank,synth,,,,,,5692,23934,depth 7; flow of 05f4bdf
 synth-4,sargasso_mje,synth,,,,,,8136,37465,depth 7; own logic with its four SRAMs and the four bank copies; flow of 05f4bdf
@@ -33,7 +33,7 @@ cts-2,mje_bank,cts,0.006,0.000,0.008,,,3140,23105,
 grt-2,mje_bank,grt,0.002,0.000,0.009,0,,3143,23147,20.0% of tracks used
 route-2,mje_bank,route,0.022,0.000,0.005,,0,3143,23147,extracted by sign-off's rules; clean after seven passes; eco-3 found nothing to repair
 so-bank-1,mje_bank,signoff,0.022,0.000,0.005,,0,3143,20812,whole sign-off run: 26 checks pass; routing failed on a stale pending row (removed) and record on depth-8 figures
-place-6,sargasso_mje,place,0.030,0.000,-0.004,0,,5273,37363,on the bank's early views; cells, SRAMs and bank copies cover 88.1% of the core
+place-6,sargasso_mje,place,0.030,0.000,-0.004,0,,5273,37363,"on the bank's early views; cells, SRAMs and bank copies cover 88.1% of the core"
 cts-5,sargasso_mje,cts,0.003,0.000,0.003,,,5629,41345,trunk taps balanced to the bank's early insertion delay (204.1 ps)
 grt-2,sargasso_mje,grt,0.002,0.000,0.010,0,,5663,41802,M2 0.45 and M3 0.40 of tracks kept back; 25 slew misses
 route-2,sargasso_mje,route,,,,,0,,,clean after its passes in 30 minutes on 8 threads (13164 and 1537 markers after the first two)
@@ -57,20 +57,20 @@ scan-5,sargasso_mje,checks,,,,,,,,make scan-flush-top on eco-6 netlists: 10 chai
 nl-5,sargasso_mje,checks,,,,,,,,make netlist-latency on eco-6 netlists: lookup_cycles 11 (bound 11) PASS
 xcheck-5,sargasso_mje,checks,,,,,,,,make xcheck on eco-6 and so-bank-2 netlists: PASS
 checks-4,sargasso_mje,checks,,,,,,,,make sargasso_mje-checks on rebuild-4's placement: utilisation 55.8% of the spine; SLVT 0.0% of 37310 cells; floorplan PASS
-so-top-3,sargasso_mje,signoff,0.020,0.000,0.005,,0,5689,37457,whole sign-off run on eco-6: FAIL (26 passed; slack: only the stale pending hold row; electrical: 3 mask buffers 320.5 to 327.9 ps at SS; levels: the partition's GDS streamed again, so no partition power: 37.56 mW and IR 1.01/1.12% are the top alone); clocks, drc, lvs pass
+so-top-3,sargasso_mje,signoff,0.020,0.000,0.005,,0,5689,37457,"whole sign-off run on eco-6: FAIL (26 passed; slack: only the stale pending hold row; electrical: 3 mask buffers 320.5 to 327.9 ps at SS; levels: the partition's GDS streamed again, so no partition power: 37.56 mW and IR 1.01/1.12% are the top alone); clocks, drc, lvs pass"
 so-bank-3,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,whole sign-off run on the partition's GDS streamed again from the database that so-bank-2 judged (equal byte for byte): SIGNOFF PASS (27 passed); figures as so-bank-2
 eco-7,sargasso_mje,eco,,,,,0,,,ECO of 238a391 on rebuild-4: 9 buffers and inverters that drive pins over the slew limit on extracted figures given at least twice their drive; repair_design 38 misses (2 resized; 11 buffers); 271 hold buffers; 590 nets changed; every wire rerouted clean after 6 passes in 32 min
-so-top-4,sargasso_mje,signoff,0.020,0.000,-0.009,,0,5688,37457,whole sign-off run on eco-7: FAIL (28 passed; slack: hold -9.3 ps at FF in both modes on jr_tdata[5] to u_request_xbar/ug_set[2] SI; the ECO's hold repair timed that split net with its old wire); electrical, levels, IR 1.268/1.327% at 138.9 mW, clocks, drc, lvs pass
+so-top-4,sargasso_mje,signoff,0.020,0.000,-0.009,,0,5688,37457,"whole sign-off run on eco-7: FAIL (28 passed; slack: hold -9.3 ps at FF in both modes on jr_tdata[5] to u_request_xbar/ug_set[2] SI; the ECO's hold repair timed that split net with its old wire); electrical, levels, IR 1.268/1.327% at 138.9 mW, clocks, drc, lvs pass"
 flat-6,sargasso_mje,flat,0.023,,-0.009,,,,,flat timing on eco-7 and so-bank-2 netlists: func FF register-to-register hold -9.3 ps (same scan path as so-top-4): FAIL; across partition edges +1.8 ps at FF; other three sessions pass
 eco-test-2,sargasso_mje,eco,,,,,,,,ECO repair session alone on rebuild-4's fill database with the source set after repair_design: jr_tdata[5] QN still read at its old 335 ps slew after repair_design split its net with wire9928
 eco-8,sargasso_mje,eco,,,,,0,,,ECO of 18eceee on rebuild-4: the same 9 drivers sized up on extracted figures; placement source set before repair_design (38 misses; 2 resized; 11 buffers); 274 hold buffers; 594 nets changed; every wire rerouted clean after 5 passes in 32 min
 flat-7,sargasso_mje,flat,0.023,,-0.005,,,,,flat timing on eco-8 and so-bank-3 netlists: all four sessions pass; register to register and across partition edges hold +2.5 ps at func FF (u_bank2 poison report into reply station 2); port paths -4.8 ps (reported)
 so-top-5,sargasso_mje,signoff,,,,,,,,whole sign-off run on eco-8 stopped after its slack check: hold and electrical pass; slack failed only on the pending hold row under which nothing failed; run again as so-top-6 with the rows removed
-clock-7,both,checks,,,,,,,,make clock-report on eco-8 and so-bank-3 netlists: clk registers of both levels 359.5 to 440.1 ps at SS (80.6 ps), 211.7 to 266.2 ps at FF; pclk 97 registers at 138 ps SS; PASS
+clock-7,both,checks,,,,,,,,"make clock-report on eco-8 and so-bank-3 netlists: clk registers of both levels 359.5 to 440.1 ps at SS (80.6 ps), 211.7 to 266.2 ps at FF; pclk 97 registers at 138 ps SS; PASS"
 scan-7,sargasso_mje,checks,,,,,,,,make scan-flush-top on eco-8 netlists: 10 chains 19916 flops PASS in 127 s
 nl-7,sargasso_mje,checks,,,,,,,,make netlist-latency on eco-8 netlists: lookup_cycles 11 (bound 11) PASS
 xcheck-7,sargasso_mje,checks,,,,,,,,make xcheck on eco-8 and so-bank-3 netlists: PASS
-so-top-6,sargasso_mje,signoff,0.021,0.000,0.005,,0,5689,37457,whole sign-off run on eco-8 with the pending rows removed: SIGNOFF PASS (29 passed); hold +5.3 ps FF; slew 311.9 ps worst; IR 1.268/1.327% at 138.9 mW; clocks, drc, lvs, levels pass
+so-top-6,sargasso_mje,signoff,0.021,0.000,0.005,,0,5689,37457,"whole sign-off run on eco-8 with the pending rows removed: SIGNOFF PASS (29 passed); hold +5.3 ps FF; slew 311.9 ps worst; IR 1.268/1.327% at 138.9 mW; clocks, drc, lvs, levels pass"
 stream-1,mje_bank,checks,,,,,,,,bank streamed twice from the so-bank-3 DEF 3 s apart: def2stream's streams differ at byte 22 (time stamps); rewritten without time stamps (flow/lib/gds_rewrite.py) they are equal (cmp) and equal in content to the stamped one (KLayout LayoutDiff)
 eco-probe-1,mje_bank,checks,,,,,,,,scripts/eco_probe/eco_split_probe.tcl on the so-bank-3 fill database: repair_design -max_wire_length 40 split 260 nets; with the placement source all 260 are timed with their new wire (PASS); without a source all 260 keep their extracted wire (FAIL as it must)
 flat-8,sargasso_mje,flat,0.0206,,0.0025,,,,,flat timing on eco-8 and so-bank-3 netlists with port budgets counted from the top's own registers and clock gates timed in shift: every path judged; all four sessions pass; ports +5.3 ps hold at FF (as so-top-6); with the old reference (PORT_REFERENCE=all) FAIL at -4.8 ps
@@ -81,15 +81,29 @@ clean-1,both,clean,,,,,,,,make -j 2 signoff from a fresh clone of 8b9caeb into a
 clean-2,both,clean,,,,,,,,make -j 2 signoff SIGNOFF_FLAGS=--record from a fresh clone of 1554aa0 into an empty build folder: 122 min; every step passed except the top's electrical check (so-top-7); the top from its ECO onwards rebuilt by make after ee637d5 (so-top-8) and 8e1df83
 so-bank-4,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-2: whole sign-off run --record: SIGNOFF PASS (27 passed); database and stream byte for byte as in clean-1 and with so-bank-3's figures; IR 0.29%; goals die_area_um2 10880 (at most 10881)
 rel-bank-1,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-2: signoff run --release on the so-bank-4 database: SIGNOFF PASS (28 passed with the record compared)
-so-top-7,sargasso_mje,signoff,0.024,0.000,0.006,,0,5698,37457,clean-2: whole sign-off run --record on the ECO of 1554aa0: SIGNOFF FAIL (27 passed); electrical: place5200/Y 327.2 ps and place5163/Y 320.7 ps (APB mask nets, 319 ps before the reroute); IR pass at 138.97 mW; own checks of clean-2 all pass (flat hold +3.8 ps at func FF, +9.5 ps across partition edges)
+so-top-7,sargasso_mje,signoff,0.024,0.000,0.006,,0,5698,37457,"clean-2: whole sign-off run --record on the ECO of 1554aa0: SIGNOFF FAIL (27 passed); electrical: place5200/Y 327.2 ps and place5163/Y 320.7 ps (APB mask nets, 319 ps before the reroute); IR pass at 138.97 mW; own checks of clean-2 all pass (flat hold +3.8 ps at func FF, +9.5 ps across partition edges)"
 so-top-8,sargasso_mje,signoff,,,,,,,,clean-2 after ee637d5 (56 drivers sized within 5% of the limit): stopped after its first checks; electrical failed on g_row[1].u_request/_237_/Y 322.3 ps and test_mode_north_buffer/A 320.5 ps
 so-top-9,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-2 with the top rebuilt by make from its ECO after 8e1df83 (80 drivers sized within 10% of the slew limit; repair_design slew margin 20: 120 buffers; 47 hold buffers; 1007 nets; full reroute clean): whole sign-off run --record: SIGNOFF PASS (28 passed); slew 297.2 ps; IR 1.268/1.327% at 138.99 mW; 34660 cells in sign-off's count
-flat-9,sargasso_mje,flat,0.0185,,0.0038,,,,,clean-2 last pass (so-top-9 netlists): every path judged, all four sessions pass; func FF hold +3.8 ps inside u_bank0, +7.5 ps across partition edges, +12.8 ps at ports; func SS setup +18.5 ps
-clock-8,both,checks,,,,,,,,clean-2 last pass: clk registers of both levels 378.1 to 475.5 ps at SS (97.4 ps), 223.5 to 276.4 ps at FF; bank alone 35.6 ps span at SS; PASS
-scan-8,both,checks,,,,,,,,clean-2 last pass: bank 2 chains, top 10 chains 19916 flops, all flushed: PASS
+flat-9,sargasso_mje,flat,0.0185,,0.0038,,,,,"clean-2 last pass (so-top-9 netlists): every path judged, all four sessions pass; func FF hold +3.8 ps inside u_bank0, +7.5 ps across partition edges, +12.8 ps at ports; func SS setup +18.5 ps"
+clock-8,both,checks,,,,,,,,"clean-2 last pass: clk registers of both levels 378.1 to 475.5 ps at SS (97.4 ps), 223.5 to 276.4 ps at FF; bank alone 35.6 ps span at SS; PASS"
+scan-8,both,checks,,,,,,,,"clean-2 last pass: bank 2 chains, top 10 chains 19916 flops, all flushed: PASS"
 nl-8,sargasso_mje,checks,,,,,,,,clean-2 last pass: lookup_cycles 11 (bound 11) on both levels' final netlists: PASS
 xcheck-8,both,checks,,,,,,,,clean-2 last pass: four-state check on the RTL and on both final netlists: PASS
 stream-2,both,checks,,,,,,,,clean-2 last pass: make stream-repeat: both levels streamed again from their DEF give the same bytes: PASS
 eco-probe-2,mje_bank,checks,,,,,,,,clean-2: make eco-probe on the bank's filled database: 260 split nets timed with their new load: PASS
-checks-5,both,checks,,,,,,,,clean-2: make checks: bank 56.5% placed, top 55.8% of the spine, SLVT 0.0%, channels 5.42 um, floorplan items ok: PASS
+checks-5,both,checks,,,,,,,,"clean-2: make checks: bank 56.5% placed, top 55.8% of the spine, SLVT 0.0%, channels 5.42 um, floorplan items ok: PASS"
 rel-top-1,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-2 last pass: signoff run --release on the so-top-9 database with the record compared: SIGNOFF PASS (29 passed)
+ci-1,both,ci,,,,,,,,".ci/run in a fresh clone of 6bf60aa with HOME an empty folder (mktemp -d), on the idle machine: PASS in 1506 s; in each level's signoff run --only the bench build (Verilator, C++ at -j 4) took about 9 min; the runs ended at 1116 s (bank) and 1237 s (top, mutants last), then the bank to placement and the early checks ran one after the other"
+clean-3,both,clean,,,,,,,,"make -j 2 signoff SIGNOFF_FLAGS=--record from a fresh clone of 51b6d8b (flow as 8e1df83 and v1.0) into an empty build folder: 120 min in one pass, exit 0; runs/signoff.csv unchanged by the record; hand-off equal to clean-2's but the SPEF *DATE lines"
+so-bank-5,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-3: whole sign-off run --record: SIGNOFF PASS (27 passed); every figure as so-bank-4 but the bench's simulation time; GDS byte for byte as clean-2's
+so-top-10,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-3: whole sign-off run --record: SIGNOFF PASS (28 passed); every figure as so-top-9 but the bench's simulation time; ECO and final databases and GDS byte for byte as clean-2's
+flat-10,sargasso_mje,flat,0.0185,,0.0038,,,,,clean-3: make flat-timing: all four sessions pass; reports byte for byte as flat-9
+clock-9,both,checks,,,,,,,,clean-3: make clock-report: PASS; reports byte for byte as clock-8
+scan-9,both,checks,,,,,,,,"clean-3: make scan-flush: bank 2 chains, top 10 chains, all flushed: PASS; stimulus and response as scan-8"
+nl-9,sargasso_mje,checks,,,,,,,,clean-3: make netlist-latency: lookup_cycles 11 (bound 11): PASS
+xcheck-9,both,checks,,,,,,,,clean-3: make xcheck on the RTL and both final netlists: PASS
+stream-3,both,checks,,,,,,,,clean-3: make stream-repeat: both levels give the same bytes: PASS
+eco-probe-3,mje_bank,checks,,,,,,,,clean-3: make eco-probe: 260 split nets timed with their new load: PASS
+checks-6,both,checks,,,,,,,,clean-3: make checks: as checks-5 (SLVT 0.0% of 22038 and 37418 cells; floorplan items ok): PASS
+rel-bank-2,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-3: signoff run --release -j 6 on the so-bank-5 database: SIGNOFF PASS (28 passed with the record compared)
+rel-top-2,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-3: signoff run --release -j 8 beside rel-bank-2 on the so-top-10 database: SIGNOFF PASS (29 passed with the record compared)
