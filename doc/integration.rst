@@ -17,7 +17,9 @@ runs so-bank-4 and so-top-9. In run clean-2 the top first failed its slew
 check at SS on two pins, before commit ee637d5 (run so-top-7) and after it
 (run so-top-8). The top rebuilt from its ECO on after commit 8e1df83 passed
 sign-off (run so-top-9), and figures of the top from its ECO on come from
-that database.
+that database. Run clean-3, one uninterrupted ``make signoff`` of the same flow,
+gives the same figures and the same hand-off files, but for the date line of
+each SPEF.
 
 Clocks and resets
 =================

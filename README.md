@@ -9,34 +9,41 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 
 ![Top level after routing](runs/sargasso_mje_route.png)
 
-**State: both levels are signed off from a clean build (SIGNOFF PASS).** One `make signoff`
-from a fresh clone of commit 1554aa0 (run clean-2, 122 minutes) rebuilt both levels from RTL to
-GDS. The bank's whole `signoff run` passed (so-bank-4) and so do its release bars (rel-bank-1). The
-top's run failed `electrical` on two pins over the 320 ps slew limit (so-top-7). Its ECO stage was
-corrected (commits ee637d5 and 8e1df83), and make rebuilt the top from its ECO onwards in the same
-clone, where the top's whole run passes 28 checks (so-top-9). Both levels' release bars pass on that build (`signoff run --release`: rel-bank-1, 28 checks; rel-top-1, 29 checks). Every own check on the final netlists passes, and the whole `make signoff` of that pass ended without an error (75 minutes). The RTL is frozen at
+**State: both levels are signed off from one uninterrupted clean build (SIGNOFF PASS).** One
+`make signoff` from a fresh clone of commit 51b6d8b (run clean-3, 120 minutes, no second pass)
+rebuilt both levels from RTL to GDS. Both whole `signoff run`s pass (so-bank-5, 27 checks;
+so-top-10, 28 checks), every own check on the final netlists passes, and both levels' release bars
+pass on that build (`signoff run --release`: rel-bank-2, 28 checks; rel-top-2, 29 checks). Clean-3
+repeats every sign-off figure of the earlier clean build clean-2 (so-bank-4, so-top-9), whose top
+needed two corrections of its ECO stage (commits ee637d5 and 8e1df83), and gives the same hand-off
+files but for the date line of each SPEF. The RTL is frozen at
 `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It rests on the clean build clean-2 (`runs/clean_build.rst`):
-`make signoff` from a fresh clone of commit 1554aa0, with the top rebuilt by make from its ECO on
-the flow of commit 8e1df83, the sign-off runs so-bank-4 and so-top-9 recorded in `runs/signoff.csv`,
-and the release runs rel-bank-1 and rel-top-1, which pass with nothing open. Both levels are signed
-off, and `make handoff` writes the hand-off views of that build with their checksums. Items that
-stay open are listed below under "What is closed and what is open": the CI run has not been timed
-on a fresh clone with an empty HOME in this release, and the integration notes still quote the
-top's post-ECO figures (IR, mean clock arrivals, per-copy flat figures) from the earlier build
-eco-8, each naming its run.
+Release 1.0 is the commit tagged `v1.0` (6bf60aa). It rests on the clean build clean-2, with the
+sign-off runs so-bank-4 and so-top-9 and the release runs rel-bank-1 and rel-top-1. Release 1.0.1,
+tagged `v1.0.1`, has the same RTL, bench, constraints, flow and sign-off configuration; it changes
+the integration notes (the top's figures now come from the signed-off clean build), the run records,
+this README and the test script, whose two levels now run their flow checks side by side. It rests
+on the clean build clean-3 (`runs/clean_build.rst`), with the sign-off runs so-bank-5 and so-top-10,
+which leave `runs/signoff.csv` as recorded, and the release runs rel-bank-2 and rel-top-2, which pass
+with nothing open. The lock was compared in the working checkout (`signoff lock`: LOCK PASS); in the
+clean clones, which have no locked copy beside them, sign-off reports it as not applicable. Both
+levels are signed off, and `make handoff` writes the hand-off views with their checksums. CI
+(`.ci/run`) passes in a fresh clone with an empty HOME in 1,307 s (run ci-2, commit 22ce3af),
+against 1,506 s before the test script ran the two levels' flow checks side by side (run ci-1).
+Items that stay open are listed below under "What is closed and what is open".
 
 ## Targets and results
 
 Every figure comes from run clean-2 (`runs/clean_build.rst`): the bank and the top up to its ECO
 built from commit 1554aa0, the top from its ECO onwards from commit 8e1df83 (so-top-9 and the own
-checks after it). Run names are
-as in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
+checks after it). Run clean-3, one uninterrupted build of the same flow from commit 51b6d8b, gives
+the same figures (so-bank-5, so-top-10, flat-10, clock-9, scan-9, nl-9, stream-3). Run names are as
+in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -67,9 +74,10 @@ Closed:
 - the bench, coverage and mutants at both levels; the survivors are argued in `runs/function.rst`;
 - constraints for `func` and `shift` at both levels, the flow from synthesis to GDS and the
   hand-off views (`make handoff`, with SHA256SUMS);
-- both levels from a clean build: the bank's sign-off PASS (so-bank-4) and release PASS
-  (rel-bank-1), the top's sign-off PASS (so-top-9) and release PASS (rel-top-1);
-- the project's own checks on the final netlists (after so-top-9): four-state reset check (RTL and both netlists),
+- both levels from a clean build: the bank's sign-off PASS (so-bank-4, and so-bank-5 in clean-3) and
+  release PASS (rel-bank-1, rel-bank-2), the top's sign-off PASS (so-top-9, so-top-10) and release
+  PASS (rel-top-1, rel-top-2);
+- the project's own checks on the final netlists (clean-2 and clean-3): four-state reset check (RTL and both netlists),
   scan flush, flat timing in every mode at SS and FF with every path judged, clock report, lookup
   bound, utilisation, SLVT share, channels and pin edges, stream repeat and the ECO parasitics probe.
 
@@ -79,11 +87,14 @@ drew (its default seed) and found no judged marker; sign-off has no antenna rule
 
 Known weaknesses, not failing: flat timing reads hold inside a partition copy at +3.8 ps at FF
 (`u_bank0/b_set[2]` into its GC queue), 1.1 ps under the bank's own +4.9 ps; the FF timing view of
-the bank still reads some partition outputs up to 5.8 ps better than flat timing (view-2), so the
-top keeps its 10 ps hold margin there; the top's ECO reroutes every wire, which moves long-wire slews
-by up to 8 ps, so its slew repair keeps a fifth of the limit back; the
-north partition copies stand 0.024 um off the top's row grid (the integration notes); the CI run
-has not been timed on a fresh clone with an empty HOME in this pass.
+the bank still reads some partition outputs up to 5.8 ps better than flat timing (view-2, cause not
+found), so the top keeps its 10 ps hold margin there; the top's ECO reroutes every wire, which moves
+long-wire slews by up to 8 ps, so its slew repair keeps a fifth of the limit back, and takes its
+hold repair from +10.0 ps to the +6.8 ps that sign-off reads (so-top-9); the north partition copies
+stand 0.024 um off the top's row grid (the integration notes); the SPEF files carry the date of
+their extraction, so the hand-off checksums of two builds differ on those six files; CI takes 22
+minutes (ci-2) against the aim of about 20, since the Verilator build of each level's bench,
+coverage and mutant models takes about 9 minutes of it.
 
 Records: `runs/clean_build.rst` (the clean build), `runs/sargasso_mje_route.rst`,
 `runs/mje_bank_route.rst`, `runs/flat_timing.rst`, `runs/level_checks.rst`, `runs/function.rst`,
@@ -114,7 +125,7 @@ final netlists: `make xcheck`, `make scan-flush`, `make flat-timing`, `make cloc
 views (GDS, LEF, Liberty, netlist, SPEF, SDC), the flat timing and clock reports and their
 checksums under `build/handoff/`. `make signoff` builds every level, runs the sign-off command on
 each (the bank's beside the top's layout) and then the project's own checks and the hand-off; on
-this machine (15 cores) that took 122 minutes (clean-2). `make signoff SIGNOFF_FLAGS=--record`
+this machine (15 cores) that took 120 minutes (clean-3). `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`, and `make release` then runs the release bars at both levels. `make
 excerpts` writes the worst paths of both levels and of flat timing to `runs/excerpts/`.
 `build/` is best a link to a folder outside the checkout.
