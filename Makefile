@@ -409,17 +409,25 @@ HANDOFF_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS)
 
 .PHONY: handoff signoff
 
+# The extractor writes the time of day into each SPEF, and the hand-off copy leaves it out, so that two
+# builds of one commit give the same checksums.
+define handoff_spef
+	for spef in $(1); do sed '/^\*DATE /s/.*/*DATE ""/' $$spef > $(2)/$$(basename $$spef) || exit 1; done
+endef
+
 handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
 	@for report in $(HANDOFF_REPORTS); do \
 		test -f $$report || { echo "$$report is missing: run make flat-timing clock-report"; exit 1; }; done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/mje_bank $(HANDOFF)/sargasso_mje $(HANDOFF)/flat_timing $(HANDOFF)/clock_report
 	cp $(BANK)/final.gds $(HANDOFF)/mje_bank/mje_bank.gds
-	cp $(BANK_VIEWS) $(BANK)/mje_bank.v $(BANK_SPEF) $(HANDOFF)/mje_bank/
+	cp $(BANK_VIEWS) $(BANK)/mje_bank.v $(HANDOFF)/mje_bank/
+	$(call handoff_spef,$(BANK_SPEF),$(HANDOFF)/mje_bank)
 	cp constraints/mje_bank.func.sdc constraints/mje_bank.shift.sdc $(HANDOFF)/mje_bank/
 	cp $(TOP)/final.gds $(HANDOFF)/sargasso_mje/sargasso_mje.gds
 	cp $(TOP)/final.v $(HANDOFF)/sargasso_mje/sargasso_mje.v
-	cp $(TOP_VIEWS) $(TOP_SPEF) $(HANDOFF)/sargasso_mje/
+	cp $(TOP_VIEWS) $(HANDOFF)/sargasso_mje/
+	$(call handoff_spef,$(TOP_SPEF),$(HANDOFF)/sargasso_mje)
 	cp constraints/sargasso_mje.func.sdc constraints/sargasso_mje.shift.sdc $(HANDOFF)/sargasso_mje/
 	cp $(CHECKS_DIR)/flat_timing/*.rpt $(HANDOFF)/flat_timing/
 	cp $(CHECKS_DIR)/clock_report/*.rpt $(HANDOFF)/clock_report/

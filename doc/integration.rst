@@ -18,8 +18,8 @@ check at SS on two pins, before commit ee637d5 (run so-top-7) and after it
 (run so-top-8). The top rebuilt from its ECO on after commit 8e1df83 passed
 sign-off (run so-top-9), and figures of the top from its ECO on come from
 that database. Run clean-3, one uninterrupted ``make signoff`` of the same flow,
-gives the same figures and the same hand-off files, but for the date line of
-each SPEF.
+gives the same figures and, with the SPEF date left out, the same hand-off
+files (run handoff-1).
 
 Clocks and resets
 =================
@@ -184,7 +184,9 @@ flow and collects them into ``build/handoff/``, whose earlier content it
 removes. It copies the flat timing
 and clock reports from the checks folder (``CHECKS_DIR``), so ``make
 flat-timing clock-report`` must have run on the same netlists with the same
-``CHECKS_DIR``. The target stops if one of those reports is missing.
+``CHECKS_DIR``. The target stops if one of those reports is missing. The
+SPEF files are copied with an empty ``*DATE`` line, and ``SHA256SUMS`` lists
+the checksum of every file, so two builds of one commit give the same list.
 
 .. list-table:: Hand-off views
    :header-rows: 1

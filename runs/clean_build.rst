@@ -12,8 +12,12 @@ and the top with 8 side by side (rel-bank-2, 28 checks, and rel-top-2, 29 checks
 
 Clean-3 repeats clean-2 below. Every sign-off figure of both levels is the same but the bench's
 simulation time (92 figures of the bank, 100 of the top). Of the 30 files of ``build/handoff``, 24
-are byte for byte the same, and the six SPEF files differ only in their ``*DATE`` line. The flat
-timing and clock reports are byte for byte the same.
+were byte for byte the same, and the six SPEF files differed only in their ``*DATE`` line. The flat
+timing and clock reports are byte for byte the same. ``make handoff`` now copies the SPEF files with
+an empty ``*DATE`` line. Run again with it in both clean builds, where it
+rebuilt nothing, it gave the same ``SHA256SUMS`` in both (run handoff-1). OpenSTA reads the copied
+SPEF of the bank with the same annotation as the build's (one unannotated driver, ``test_mode``, in
+both).
 
 Run clean-2
 -----------

@@ -16,7 +16,7 @@ so-top-10, 28 checks), every own check on the final netlists passes, and both le
 pass on that build (`signoff run --release`: rel-bank-2, 28 checks; rel-top-2, 29 checks). Clean-3
 repeats every sign-off figure of the earlier clean build clean-2 (so-bank-4, so-top-9), whose top
 needed two corrections of its ECO stage (commits ee637d5 and 8e1df83), and gives the same hand-off
-files but for the date line of each SPEF. The RTL is frozen at
+files, whose SPEF copies now leave out the extraction date (run handoff-1). The RTL is frozen at
 `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
@@ -25,12 +25,13 @@ files but for the date line of each SPEF. The RTL is frozen at
 
 Release 1.0 is the commit tagged `v1.0` (6bf60aa). It rests on the clean build clean-2, with the
 sign-off runs so-bank-4 and so-top-9 and the release runs rel-bank-1 and rel-top-1. Release 1.0.1,
-tagged `v1.0.1`, has the same RTL, bench, constraints, flow and sign-off configuration; it changes
-the integration notes (the top's figures now come from the signed-off clean build), the run records,
-this README and the test script, whose two levels now run their flow checks side by side. It rests
-on the clean build clean-3 (`runs/clean_build.rst`), with the sign-off runs so-bank-5 and so-top-10,
-which leave `runs/signoff.csv` as recorded, and the release runs rel-bank-2 and rel-top-2, which pass
-with nothing open. The lock was compared in the working checkout (`signoff lock`: LOCK PASS); in the
+tagged `v1.0.1`, has the same RTL, bench, constraints, flow stages and sign-off configuration; it
+changes the integration notes (the top's figures now come from the signed-off clean build), the run
+records, this README, the test script, whose two levels now run their flow checks side by side, and
+the hand-off, whose SPEF copies leave out the extraction date. It rests on the clean build clean-3
+(`runs/clean_build.rst`), with the sign-off runs so-bank-5 and so-top-10, which leave
+`runs/signoff.csv` as recorded, and the release runs rel-bank-2 and rel-top-2, which pass with
+nothing open. The lock was compared in the working checkout (`signoff lock`: LOCK PASS); in the
 clean clones, which have no locked copy beside them, sign-off reports it as not applicable. Both
 levels are signed off, and `make handoff` writes the hand-off views with their checksums. CI
 (`.ci/run`) passes in a fresh clone with an empty HOME in 1,307 s (run ci-2, commit 22ce3af),
@@ -91,8 +92,9 @@ the bank still reads some partition outputs up to 5.8 ps better than flat timing
 found), so the top keeps its 10 ps hold margin there; the top's ECO reroutes every wire, which moves
 long-wire slews by up to 8 ps, so its slew repair keeps a fifth of the limit back, and takes its
 hold repair from +10.0 ps to the +6.8 ps that sign-off reads (so-top-9); the north partition copies
-stand 0.024 um off the top's row grid (the integration notes); the SPEF files carry the date of
-their extraction, so the hand-off checksums of two builds differ on those six files; CI takes 22
+stand 0.024 um off the top's row grid (the integration notes); the build's own SPEF files carry the
+date of their extraction, so a stage after an extraction that is run again is rebuilt even where its
+parasitics are the same (the hand-off copies leave the date out); CI takes 22
 minutes (ci-2) against the aim of about 20, since the Verilator build of each level's bench,
 coverage and mutant models takes about 9 minutes of it.
 
