@@ -109,3 +109,4 @@ rel-bank-2,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,clean-3: signoff run
 rel-top-2,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-3: signoff run --release -j 8 beside rel-bank-2 on the so-top-10 database: SIGNOFF PASS (29 passed with the record compared)
 ci-2,both,ci,,,,,,,,".ci/run in a fresh clone of 22ce3af (test script of f60935a: each level's flow checks follow its own signoff run --only) with HOME an empty folder, on the idle machine: PASS in 1307 s; signoff runs ended at 1097 s (bank) and 1208 s (top)"
 handoff-1,both,handoff,,,,,,,,"make handoff with the SPEF copies given an empty *DATE line, run in the clean-2 and clean-3 builds (nothing rebuilt): the two SHA256SUMS lists of 30 files are equal; sta reads the copied bank SPEF with the same annotation as the build's (1 unannotated driver, test_mode)"
+ci-3,both,ci,,,,,,,,".ci/run in a fresh clone of 3919cce with HOME an empty folder: PASS in 1282 s"

@@ -116,7 +116,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state reset check in Icarus, the bank through placement with its floorplan and scan
-checks, and `signoff run --early` on the placed bank and the synthesised top.
+checks, and `signoff run --early` on the placed bank and the synthesised top. The two levels run
+side by side on 7 jobs each. `.ci/run` installs pytest, the one package that the tests import
+beyond the tools above, and needs no apt package. In a fresh clone with an empty HOME it took
+1,307 s (ci-2) and 1,282 s (ci-3), most of it in the Verilator builds of the bench.
 
 Other targets: `make place` (both levels through placement), `make mje_bank-<stage>` and
 `make sargasso_mje-<stage>` for one stage, `make mje_bank-abstract` (the routed bank and its
