@@ -23,7 +23,7 @@ NETSIM_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
 NETSIM_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
 NETSIM_BOUND ?= 11
 
-.PHONY: xcheck scan-flush scan-flush-bank scan-flush-top flat-timing clock-report netlist-latency
+.PHONY: xcheck scan-flush scan-flush-bank scan-flush-top flat-timing clock-report netlist-latency slvt-final
 
 xcheck:
 	python3 scripts/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck \
@@ -55,6 +55,11 @@ flat-timing:
 		done; \
 	done; \
 	exit $$status
+
+# SLVT share of the final netlists, after every timing repair: each level, and the whole design with
+# the four partition copies
+slvt-final:
+	python3 scripts/check_slvt_share.py $(FLAT_TOP_NETLIST) --block $(FLAT_BANK_NETLIST) 4
 
 netlist-latency:
 	python3 scripts/netlist_sim/netlist_sim.py --top-netlist $(NETSIM_TOP_NETLIST) \
