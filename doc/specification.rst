@@ -300,6 +300,226 @@ first path read after each synthesis. No stage may be removed to save a cycle
 unless a timing report shows that the merged stage closes. The testbench checks
 the latency on the RTL and on the netlists.
 
+Ordering models
+===============
+
+Two Murphi models check the ordering rules of this document and of the section
+"Where requests meet" of the interface document at a small size. ``make model``
+compiles each with Rumur and runs it with two threads and a limit of 300 s.
+``make model-faults`` runs copies of the bank model with one bypass removed,
+each of which must stop on a named assertion. Neither target is part of the
+test command. An update writes its own number as its mapping, its acceptance
+number in ``update_order.m`` and its arrival number at the bank in
+``bank_pipeline.m``, so every reply, applied update and cached entry can be
+compared with that order.
+
+``model/murphi/update_order.m`` follows the updates and lookups of two pages
+of one set of one bank from the top's ports to the bank, one register station
+a cycle. It holds the input buffers and their hold rule, the credits, the bank
+queues with their stamps and arbiter, the eviction path with its credits and
+the merge, and the lookup's compares at the top and at the bank pins. The bank
+applies a picked update in the cycle of the pick.
+``model/murphi/bank_pipeline.m`` follows one set of one bank register by
+register as ``mje_bank`` runs it. It holds the input registers, both queues and
+the arbiter, the shared SRAM slot, the read, read data and way select stages,
+the write buffer, the eviction queue and the lookup stages with their
+compares.
+
+.. list-table:: Checks of the models
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Kind
+     - ``update_order.m``
+     - ``bank_pipeline.m``
+   * - Ownership
+     - Each queue credit and each eviction credit is in exactly one place
+       (counter, queue entry, station or return). No update reaches a full
+       input buffer, bank queue or merge buffer, and no credit counter passes
+       its limit.
+     - Each queue credit is in exactly one place. No update reaches a full
+       queue, write buffer or eviction queue, and no update or lookup finds its
+       tag in two ways.
+   * - Data
+     - A reply is the newest mapping accepted up to and including the lookup's
+       cycle, or a miss once that mapping has been evicted. An idle engine
+       holds the newest mapping of every page or has evicted it.
+     - A reply is the newest mapping that reached the bank pins up to and
+       including the lookup's cycle, or a miss once that mapping has been
+       evicted. An idle bank holds the set and its tree bit as one-at-a-time
+       application leaves them.
+   * - Order
+     - Updates of one page are applied in acceptance order.
+     - Each update fills the way, sets the tree bit and evicts the entry that
+       one-at-a-time application in arrival order gives.
+   * - Deadlock
+     - From every reachable state, a state can be reached in which all five
+       updates have been accepted and every buffer, queue and eviction path is
+       empty (a Rumur ``liveness`` property).
+     - After the sweep, in a cycle without a lookup read, work in the bank
+       moves unless the top refuses the head eviction record.
+
+Rumur's own deadlock check, which is on by default, applies to both models.
+
+Writing the models forced the following decisions. Each is stated in this
+document, the interface document or the models' comments, and the models check
+the design under it.
+
+.. list-table:: Decisions in the models
+   :header-rows: 1
+   :widths: 62 22 16
+
+   * - Decision
+     - Stated in
+     - Model
+   * - A lookup is compared with both input buffers in its dispatch cycle, and
+       the newest match replaces the bank's reply.
+     - Top, review finding DR-1
+     - ``update_order``
+   * - A buffer head waits while the other port's buffer holds an older update
+       of its page.
+     - Top, review finding DR-2
+     - ``update_order``
+   * - The older queue head goes first by arrival stamp, and the host head on
+       equal stamps. The lookup's queue compare therefore takes the GC entry
+       as the newer one on equal stamps.
+     - Bank partition, review finding DR-2, interface (Bank partition ports)
+     - both
+   * - Stamps wrap. A stamp is older than another when their difference,
+       modulo the stamp range, is less than half the range.
+     - ``update_order`` (function ``older``)
+     - ``update_order``
+   * - The lookup is compared with the input registers and every queue entry
+       in the cycle of its SRAM read, without a stamp filter, since the bank
+       then holds exactly the updates that reached its pins no later than the
+       lookup.
+     - Bank partition
+     - both
+   * - The arbiter may pick in every cycle in ``update_order``, which leaves
+       the slot rules that hold a read back, and the pipeline behind the pick,
+       to ``bank_pipeline``.
+     - comment of ``update_order``
+     - both
+   * - The slot goes to the sweep, then a lookup read, then a buffered write,
+       then an update read. One update read is in the read data stage at a
+       time, and a read waits until the eviction queue has room for the
+       eviction it may cause and for the one at way select.
+     - Bank partition, comments of both models
+     - ``bank_pipeline``
+   * - The write in the cycle after a read replaces its way in the word read.
+       The entries of the write buffer replace their ways at way select, the
+       newer of two winning. The newest pending match wins over the SRAM in
+       the final lookup stage.
+     - Bank partition, review finding DR-8
+     - ``bank_pipeline``
+   * - A lookup during the sweep is answered as a miss, and a miss is a
+       correct reply once the newest mapping has been evicted.
+     - Bank partition, interface (Lookup port)
+     - both
+
+The comments of ``bank_pipeline.m`` also record how its size was kept down.
+Tags are interchangeable, so they are taken into use in order. A lookup that
+is not checked still takes its slot, so lookups can fill every cycle. The
+eviction queue starts with a record of another set, so that a few updates meet
+a full queue.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - Model
+     - Left out
+     - Sizes against the RTL
+   * - ``update_order``
+     - The other banks, the hash (pages are given by index), ECC, reset and
+       the sweep, the bank pipeline behind the pick, and the journal and the
+       dirty counts (the merge passes a record when its sink is ready). Every
+       register station is one cycle, and only equal update and lookup paths
+       are modelled. The set has one way, so an update of the other page
+       evicts.
+     - 5 updates of 2 pages, input buffers of 2 (2), bank queues of 2 (7),
+       3-bit stamps (6-bit), 1 eviction credit (4).
+   * - ``bank_pipeline``
+     - The top, ECC and poison, other sets (the sweep writes them in its first
+       cycle, and their updates and lookups only take slots), ways 2 and 3,
+       stamp wrap, the eviction credit counter (the top may take the head
+       record in any cycle) and a second checked lookup in flight.
+     - 4 updates of 3 tags, 2 ways and one tree bit (4 ways, 3 bits), queues
+       of 2 (7), write buffer of 2 (2), eviction queue of 2 (4), a sweep of 2
+       cycles (256).
+
+Both models were run with Rumur 2025.02.02 at commit c88eabc (run model-1),
+and the fault copies in run model-fault-1.
+
+.. list-table:: Model runs (model-1, model-fault-1)
+   :header-rows: 1
+   :widths: 34 14 16 8 28
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``update_order``
+     - 297,447
+     - 16,062,138
+     - 145 s
+     - No error found
+   * - ``bank_pipeline``
+     - 1,233,339
+     - 8,262,752
+     - 43 s
+     - No error found
+   * - ``bank_pipeline``, write after read removed
+     - 225,979
+     - 1,050,608
+     - 5 s
+     - update fills another way than sequential order
+   * - ``bank_pipeline``, write buffer removed at way select
+     - 102,492
+     - 397,006
+     - 2 s
+     - update fills another way than sequential order
+   * - ``bank_pipeline``, write after read removed for lookups only
+     - 358,411
+     - 1,493,470
+     - 7 s
+     - lookup reply is not the newest mapping presented up to the lookup
+
+Most of the time of ``update_order`` goes to the liveness proof after the
+search. A fault run stops at its first error, and its state count changes from
+run to run with the timing of the two threads.
+
+No file and no commit ties a bench test to a counterexample of either model,
+and the commit history records no counterexample. The bench runs below cover
+the same cases, but the link between them and the models is not recorded. The
+DR parts of the order run take their cases from the findings of the plan
+review, which came from readings of the plan. The write buffer stream and the
+queue forwarding parts were added to catch surviving mutants of the bank.
+
+.. list-table:: Bench runs on the cases of the models
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Bench run
+   * - Lookup of a page whose update waits at the top for a credit
+     - ``+test=order``, DR-1 part
+   * - Host and GC updates of one page with one bank queue full
+     - ``+test=order``, DR-2 part
+   * - Update written in the cycle after the lookup's SRAM read
+     - ``+test=order``, DR-8 part
+   * - Update and lookup of one page in one cycle and one cycle apart
+     - ``+test=order``
+   * - Lookup against entries held in the write buffer
+     - ``+test=order`` (write buffer stream)
+   * - Lookup against both queues and the input registers
+     - ``+test=order`` (queue forwarding in every bank)
+   * - Back-to-back updates to one set, against one-at-a-time application
+     - ``+test=sets``
+   * - Credits of a bank held by lookups in every cycle
+     - ``+test=reset_clk``
+
 Throughput
 ==========
 

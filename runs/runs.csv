@@ -110,3 +110,6 @@ rel-top-2,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,clean-3: signof
 ci-2,both,ci,,,,,,,,".ci/run in a fresh clone of 22ce3af (test script of f60935a: each level's flow checks follow its own signoff run --only) with HOME an empty folder, on the idle machine: PASS in 1307 s; signoff runs ended at 1097 s (bank) and 1208 s (top)"
 handoff-1,both,handoff,,,,,,,,"make handoff with the SPEF copies given an empty *DATE line, run in the clean-2 and clean-3 builds (nothing rebuilt): the two SHA256SUMS lists of 30 files are equal; sta reads the copied bank SPEF with the same annotation as the build's (1 unannotated driver, test_mode)"
 ci-3,both,ci,,,,,,,,".ci/run in a fresh clone of 3919cce with HOME an empty folder: PASS in 1282 s"
+model-1,both,model,,,,,,,,"make model at c88eabc with Rumur 2025.02.02, 2 threads each: update_order 297447 states, 16062138 rules, 145 s; bank_pipeline 1233339 states, 8262752 rules, 43 s; both No error found; PASS"
+model-fault-1,mje_bank,model,,,,,,,,"make model-faults: three bank_pipeline copies with one bypass removed each stop on their named assertion: write after read (update fills another way than sequential order, 225979 states), write buffer (same, 102492), write after read for lookups only (lookup reply is not the newest mapping, 358411); PASS"
+model-fault-bad-1,mje_bank,model,,,,,,,,"make model-faults with empty patches: the copy equals the model, 1233339 states and no error found, so the target fails as it must; FAIL"
