@@ -161,6 +161,9 @@ FORCE:
 # own checks: four-state simulation, scan flush, flat timing
 include scripts/checks.mk
 
+# hand-off constraints with the port budgets' reference pins resolved, and their check in plain OpenSTA
+include scripts/handoff_sdc.mk
+
 # bank partition: clock tree, routing, ECO, GDS and hand-off views
 BANK := $(BUILD_DIR)/mje_bank
 BANK_THREADS ?= 6
@@ -409,13 +412,16 @@ HANDOFF_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS)
 
 .PHONY: handoff signoff
 
+# The checksums of the released hand-off. A build whose hand-off differs prints the differences and fails.
+HANDOFF_RELEASE_SUMS ?= runs/handoff/SHA256SUMS
+
 # The extractor writes the time of day into each SPEF, and the hand-off copy leaves it out, so that two
 # builds of one commit give the same checksums.
 define handoff_spef
 	for spef in $(1); do sed '/^\*DATE /s/.*/*DATE ""/' $$spef > $(2)/$$(basename $$spef) || exit 1; done
 endef
 
-handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
+handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views handoff-sdc
 	@for report in $(HANDOFF_REPORTS); do \
 		test -f $$report || { echo "$$report is missing: run make flat-timing clock-report"; exit 1; }; done
 	rm -rf $(HANDOFF)
@@ -423,15 +429,22 @@ handoff: mje_bank-abstract sargasso_mje-final sargasso_mje-views
 	cp $(BANK)/final.gds $(HANDOFF)/mje_bank/mje_bank.gds
 	cp $(BANK_VIEWS) $(BANK)/mje_bank.v $(HANDOFF)/mje_bank/
 	$(call handoff_spef,$(BANK_SPEF),$(HANDOFF)/mje_bank)
-	cp constraints/mje_bank.func.sdc constraints/mje_bank.shift.sdc $(HANDOFF)/mje_bank/
+	cp $(HANDOFF_SDC_DIR)/mje_bank/*.sdc $(HANDOFF)/mje_bank/
 	cp $(TOP)/final.gds $(HANDOFF)/sargasso_mje/sargasso_mje.gds
 	cp $(TOP)/final.v $(HANDOFF)/sargasso_mje/sargasso_mje.v
 	cp $(TOP_VIEWS) $(HANDOFF)/sargasso_mje/
 	$(call handoff_spef,$(TOP_SPEF),$(HANDOFF)/sargasso_mje)
-	cp constraints/sargasso_mje.func.sdc constraints/sargasso_mje.shift.sdc $(HANDOFF)/sargasso_mje/
+	cp $(HANDOFF_SDC_DIR)/sargasso_mje/*.sdc $(HANDOFF)/sargasso_mje/
 	cp $(CHECKS_DIR)/flat_timing/*.rpt $(HANDOFF)/flat_timing/
 	cp $(CHECKS_DIR)/clock_report/*.rpt $(HANDOFF)/clock_report/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	@grep -v '^#' $(HANDOFF_RELEASE_SUMS) > $(HANDOFF)/release.sums
+	@if diff $(HANDOFF)/release.sums $(HANDOFF)/SHA256SUMS > $(HANDOFF)/release.diff; then \
+		echo "HANDOFF equal to the release list $(HANDOFF_RELEASE_SUMS): $$(wc -l < $(HANDOFF)/SHA256SUMS) files"; \
+	else \
+		cat $(HANDOFF)/release.diff; \
+		echo "HANDOFF differs from the release list $(HANDOFF_RELEASE_SUMS) (< release, > this build)"; exit 1; fi
+	@rm $(HANDOFF)/release.sums $(HANDOFF)/release.diff
 
 # each level streamed again from its final DEF must give the build's stream byte for byte
 STREAM_REPEAT := $(BUILD_DIR)/checks/stream_repeat
@@ -479,9 +492,11 @@ signoff-sargasso_mje: signoff-mje_bank sargasso_mje-final sargasso_mje-views
 
 signoff: signoff-sargasso_mje
 	status=0; \
-	$(MAKE) -k checks xcheck scan-flush flat-timing clock-report netlist-latency stream-repeat eco-probe || status=1; \
+	$(MAKE) -k checks xcheck scan-flush flat-timing clock-report netlist-latency stream-repeat eco-probe slvt-final \
+		|| status=1; \
 	$(MAKE) xcheck XCHECK_NETLISTS="$(TOP)/final.v $(BANK)/final.v" CHECKS_DIR=$(BUILD_DIR)/checks/netlist || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-sdc-check || status=1; \
 	for level in $(LEVELS); do \
 		test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || { echo "signoff run of $$level failed"; status=1; }; done; \
 	exit $$status

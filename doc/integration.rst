@@ -86,8 +86,9 @@ Port timing
 ===========
 
 The budgets below are the delays outside the block. They are measured from the
-mean clock arrival over the block's port registers (501 on ``clk`` and 85 on
-``pclk``), which sign-off puts at
+mean clock arrival over the block's own registers (6,159 on ``clk`` and 97 on
+``pclk`` in run so-top-10, the partition copies and SRAMs left out), which
+sign-off puts at
 396.1 ps at SS and 235.5 ps at FF on ``clk``, and at 128.9 ps and 76.7 ps on
 ``pclk`` (run so-top-9). The inside budget is the period less the 35 ps setup
 uncertainty and the outside delay. The minimum outside delay is 0 on all ports.
@@ -148,6 +149,93 @@ of setup at SS, from ``jr_tready`` into the journal's output clock gate, and
 +12.8 ps of hold at FF, from ``gu_ppn[31]`` into the GC port (run flat-9).
 Sign-off's own timing of the top reads the same setup path at +18.5 ps (run
 so-top-9).
+
+Reference registers by corner
+-----------------------------
+
+Every port budget of both levels counts from the clock arrival at one
+register, the register clock pin whose arrival lies nearest the mean over the
+level's own registers at the corner being timed. The project's constraints
+find that pin with ``at_mean_arrival``, which needs the sign-off command's SDC
+helper and the routed layout. Each corner is timed in a session of its own, so
+each corner has its own pin. The pins are the same in both modes.
+
+The hand-off constraints are therefore resolved by corner. ``make
+handoff-sdc`` writes one file for each level, mode and corner,
+``build/handoff_sdc/LEVEL/LEVEL.MODE.CORNER.sdc`` with ``CORNER`` one of
+``slow``, ``fast`` and ``typical``. Each holds the project's constraints with
+the helper left out, the pin of the table below written into every budget as
+``-reference_pin`` and every clock propagated, and it sources no other file.
+Time each corner with its own file. The fast file of the partition read with
+the slow corner's pin gives 5.2 ps more setup slack than sign-off at FF (run
+hsdc-bad-1).
+
+.. list-table:: Reference pins of the port budgets, with the mean clock arrival
+   (runs hsdc-1, so-bank-5, so-top-10)
+   :header-rows: 1
+   :widths: 13 9 7 24 24 23
+
+   * - Level
+     - Mode
+     - Clock
+     - SS
+     - FF
+     - TT
+   * - ``mje_bank``
+     - ``func``
+     - ``clk``
+     - ``g_decode[1].u_decode/corrected$_DFF_P_/CLK``, 203.3 ps
+     - ``u_plru/state[720]$_SDFFE_PN0P_/CLK``, 120.5 ps
+     - ``u_plru/state[226]$_SDFFE_PN0P_/CLK``, 149.4 ps
+   * - ``mje_bank``
+     - ``shift``
+     - ``clk``
+     - ``g_decode[1].u_decode/corrected$_DFF_P_/CLK``, 203.3 ps
+     - ``u_plru/state[720]$_SDFFE_PN0P_/CLK``, 120.5 ps
+     - ``u_plru/state[226]$_SDFFE_PN0P_/CLK``, 149.4 ps
+   * - ``sargasso_mje``
+     - ``func``
+     - ``clk``
+     - ``u_dirty/u_search/candidate_valid$_SDFF_PN0_/CLK``, 396.1 ps
+     - ``u_dirty/u_search/pending[483]$_SDFF_PN0_/CLK``, 235.5 ps
+     - ``u_apb/u_regs/u_counters/counter_lookups[16]$_SDFF_PN0_/CLK``,
+       293.3 ps
+   * - ``sargasso_mje``
+     - ``func``
+     - ``pclk``
+     - ``u_apb/u_port/command_data[16]$_DFFE_PP_/CLK``, 128.9 ps
+     - ``u_apb/u_port/command_data[28]$_DFFE_PP_/CLK``, 76.7 ps
+     - ``u_apb/u_port/command_data[23]$_DFFE_PP_/CLK``, 94.7 ps
+   * - ``sargasso_mje``
+     - ``shift``
+     - ``clk``
+     - ``u_dirty/u_search/candidate_valid$_SDFF_PN0_/CLK``, 396.1 ps
+     - ``u_dirty/u_search/pending[483]$_SDFF_PN0_/CLK``, 235.5 ps
+     - ``u_apb/u_regs/u_counters/counter_lookups[16]$_SDFF_PN0_/CLK``,
+       293.3 ps
+   * - ``sargasso_mje``
+     - ``shift``
+     - ``pclk``
+     - ``u_apb/u_port/command_data[16]$_DFFE_PP_/CLK``, 128.9 ps
+     - ``u_apb/u_port/command_data[28]$_DFFE_PP_/CLK``, 76.7 ps
+     - ``u_apb/u_port/command_data[23]$_DFFE_PP_/CLK``, 94.7 ps
+
+Each pin equals the one in sign-off's resolved constraints of the same mode
+and corner. Read in plain OpenSTA with the kit's Liberty, the hand-off netlist,
+SPEF and partition view, the resolved files give sign-off's worst setup and
+hold slack to the femtosecond at SS and FF, in both modes of both levels (run
+hsdc-1), and at TT as well (run hsdc-tt-1).
+
+The kit's clock gates give their falling arc the condition of an open gate.
+While ``scan_en`` is 1 that condition is constant, and in OpenSTA the
+registers behind a gate then launch and capture no path. With the kit's
+sequential libraries as delivered, the shift mode leaves 1,388 endpoints of
+the partition and 1,797 of the top unconstrained, and the worst hold slack at
+SS reads 12.0 ps better than sign-off's in the partition and 4.9 ps better in
+the top (run hsdc-kit-1). Sign-off reads those libraries without the condition, and so do
+the sessions that resolve the pins and check the files. ``make handoff-sdc``
+writes such copies into ``build/handoff_sdc/liberty/``. Time the shift mode
+with them.
 
 Pins
 ====
@@ -212,9 +300,11 @@ the checksum of every file, so two builds of one commit give the same list.
        ``mje_bank_fast.spef``
      - Extracted parasitics, one file per corner. The kit has one set of
        extraction rules, so the three files are equal.
-   * - ``mje_bank/mje_bank.func.sdc``, ``mje_bank.shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes, which carry the
-       partition's port budgets
+   * - ``mje_bank/mje_bank.MODE.CORNER.sdc`` (``func`` and ``shift``;
+       ``slow``, ``typical`` and ``fast``)
+     - Constraints of each mode at each corner, which carry the partition's
+       port budgets with their reference pins resolved (see "Reference
+       registers by corner"). They source no other file.
    * - ``sargasso_mje/sargasso_mje.gds``
      - Layout of the top with the partitions' layout merged into it
    * - ``sargasso_mje/sargasso_mje.lef``
@@ -229,8 +319,8 @@ the checksum of every file, so two builds of one commit give the same list.
        ``sargasso_mje_fast.spef``
      - Extracted parasitics of the top, one file per corner, equal as at the
        partition
-   * - ``sargasso_mje/sargasso_mje.func.sdc``, ``sargasso_mje.shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes
+   * - ``sargasso_mje/sargasso_mje.MODE.CORNER.sdc``
+     - Constraints of each mode at each corner, resolved as the partition's
    * - ``flat_timing/func_slow.rpt``, ``func_fast.rpt``, ``shift_slow.rpt``,
        ``shift_fast.rpt``
      - Flat timing of both levels with extracted parasitics, every mode at SS

@@ -113,3 +113,10 @@ ci-3,both,ci,,,,,,,,".ci/run in a fresh clone of 3919cce with HOME an empty fold
 model-1,both,model,,,,,,,,"make model at c88eabc with Rumur 2025.02.02, 2 threads each: update_order 297447 states, 16062138 rules, 145 s; bank_pipeline 1233339 states, 8262752 rules, 43 s; both No error found; PASS"
 model-fault-1,mje_bank,model,,,,,,,,"make model-faults: three bank_pipeline copies with one bypass removed each stop on their named assertion: write after read (update fills another way than sequential order, 225979 states), write buffer (same, 102492), write after read for lookups only (lookup reply is not the newest mapping, 358411); PASS"
 model-fault-bad-1,mje_bank,model,,,,,,,,"make model-faults with empty patches: the copy equals the model, 1233339 states and no error found, so the target fails as it must; FAIL"
+slvt-1,both,final,,,,,,,,"make slvt-final on the clean-3 build (final netlists): bank 7 SLVT of 23147 cells (0.03%), top 34 of 42307 (0.08%), whole design with four bank copies 62 of 134895 (0.05%); limit 32%; PASS. With --max-pct 0.04 the top and the whole design FAIL as they must"
+hsdc-1,both,handoff,,,,,,,,"make handoff-sdc-check on the clean-3 build: resolved hand-off SDCs in plain sta with the kit's Liberty (clock-gate condition removed as sign-off reads it), hand-off netlist and SPEF give sign-off's worst setup and hold to 1 fs at SS and FF in both modes of both levels; all 18 reference pins equal sign-off's; PASS"
+hsdc-tt-1,both,handoff,,,,,,,,"the same check at TT: PASS"
+hsdc-kit-1,both,handoff,,,,,,,,"the check with the kit's sequential Liberty as delivered: shift mode leaves 1388 bank and 1797 top endpoints unconstrained and reads hold 12.0 ps (bank) and 4.9 ps (top) better than sign-off at SS; FAIL, as recorded in the integration notes"
+hsdc-bad-1,both,handoff,,,,,,,,"make handoff-sdc-check-bad: the bank's FF file resolved with the SS pin (+5.2 ps setup against sign-off) and the top's SS file without reference pins (-275 ps setup) FAIL, the good files PASS"
+handoff-2,both,handoff,,,,,,,,"make handoff with resolved SDCs (12 files in place of 4) in a copy of the clean-3 build: 38 files, list committed as runs/handoff/SHA256SUMS; every file but the SDCs has clean-3's checksum; run again it prints HANDOFF equal to the release list"
+handoff-bad-1,both,handoff,,,,,,,,"make handoff against a copy of the list with one checksum changed: prints the differing line and fails, as it must"
