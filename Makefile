@@ -164,6 +164,9 @@ include scripts/checks.mk
 # hand-off constraints with the port budgets' reference pins resolved, and their check in plain OpenSTA
 include scripts/handoff_sdc.mk
 
+# the first change after release, as an ECO on the released top
+include eco/counters/counters.mk
+
 # bank partition: clock tree, routing, ECO, GDS and hand-off views
 BANK := $(BUILD_DIR)/mje_bank
 BANK_THREADS ?= 6

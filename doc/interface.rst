@@ -397,7 +397,8 @@ cases:
   Such an access completes in the first cycle of its access phase.
 
 A read of a write-only register returns 0 without an error. Bits not listed
-read as 0 and are ignored on a write.
+read as 0 and are ignored on a write. The map is that of release 1.0.x. Where
+release 1.1 differs, its value follows in brackets.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -411,7 +412,7 @@ read as 0 and are ignored on a write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D4A4501
+     - 0x4D4A4501 (1.1: 0x4D4A4502)
      - Identification
    * - 0x004
      - ``CTRL``
@@ -478,57 +479,101 @@ read as 0 and are ignored on a write.
      - Codeword bits 63:32 of the injection mask
    * - 0x040
      - ``UPDATES``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Updates accepted on both ports, all ops
    * - 0x044
      - ``RESERVED``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Updates accepted with op 2 or 3
    * - 0x048
      - ``LOOKUPS``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Lookups answered
    * - 0x04C
      - ``HITS``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Replies with ``lk_rsp_hit`` = 1
    * - 0x050
      - ``EVICTIONS``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Records passed to the journal packer, padding excluded
    * - 0x054
      - ``PAGES``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Pages closed
    * - 0x058
      - ``ECC_CORRECTED``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Update reads with a corrected way, summed over the banks
    * - 0x05C
      - ``ECC_UNCORRECTABLE``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Update reads with an uncorrectable way, summed over the banks
    * - 0x060
      - ``WB_REQUESTS``
-     - RO
+     - RO (1.1: RW)
      - 0
      - Writeback requests taken
 
 Registers and counters live in the ``clk`` domain and are reset by ``rst_n``
-only. The counters are 32 bits wide and wrap. Two banks that report an event
-in one cycle add two. A record counted in ``EVICTIONS`` or a page counted in
-``PAGES`` may not have been streamed yet. Counts are compared with the port
-traffic once the traffic has stopped and the last lookup, record and page have
-left the engine. The two halves of ``SEQ_NEXT`` are read by separate accesses,
-so they match only if no page closes between the reads.
+only. The counters are 32 bits wide. In release 1.0.x they wrap, and in
+release 1.1 they stop at 0xFFFFFFFF. Two banks that report an event in one
+cycle add two. One cycle adds at most 2 to ``UPDATES``, ``RESERVED`` and
+``EVICTIONS``, at most 4 to ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` (one
+for each bank), and at most 1 to the other counters. A record counted in
+``EVICTIONS`` or a page counted in ``PAGES`` may not have been streamed yet.
+Counts are compared with the port traffic once the traffic has stopped and the
+last lookup, record and page have left the engine. The two halves of
+``SEQ_NEXT`` are read by separate accesses, so they match only if no page
+closes between the reads.
+
+Release 1.1 changes ``ID`` and the nine counters from ``UPDATES`` to
+``WB_REQUESTS`` (0x040 to 0x060). Every other register, the ports and the
+resets behave as in release 1.0.x.
+
+.. list-table:: Registers that differ between the releases
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register or case
+     - Release 1.0.x
+     - Release 1.1
+   * - ``ID``
+     - 0x4D4A4501
+     - 0x4D4A4502
+   * - Write of a counter
+     - Fails with ``apb_pslverr`` = 1 and has no effect, as for any read-only
+       register.
+     - Completes without ``apb_pslverr`` and loads the counter with the
+       written value. Firmware clears a counter by writing 0.
+   * - Counter past 0xFFFFFFFF
+     - Wraps and counts on from the remainder.
+     - Stays at 0xFFFFFFFF until it is written or ``rst_n`` resets it, also
+       when one cycle adds more than one. 0xFFFFFFFE plus 2, 3 or 4 gives
+       0xFFFFFFFF.
+
+In release 1.1, after a write of ``V`` a counter holds ``V`` plus the events
+counted after the write, up to 0xFFFFFFFF. The write takes effect in one
+``clk`` cycle between the start of the access phase and ``apb_pready``, and
+every count lags its event by a register stage. An event near the access may
+therefore be counted on either side of the write, and no event is counted
+twice. Once the traffic has stopped and the last events have left the engine,
+the counter holds at least ``V`` plus the events after ``apb_pready`` and at
+most ``V`` plus the events from the start of the access. An ECC event or an
+eviction is counted some cycles after the update that causes it is accepted,
+since it comes from a bank read, so an update accepted shortly before the
+access may still be counted after the write. A write and an event in one
+``clk`` cycle cannot be arranged from the ports. A counter write that fails
+(see above) has no effect, and a reset of ``presetn`` alone leaves the counters
+as they are.
 
 ECC errors and poison
 =====================

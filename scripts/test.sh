@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the test command of the README: model tests, the bench with coverage and
-# mutants at both levels, the four-state check, the bank through placement
+# mutants at both levels (the top as patched for release 1.1), the four-state check, the bank through placement
 # with its floorplan and scan checks, and the early constraint checks
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -22,8 +22,12 @@ bank_checks() {
   signoff run signoff/mje_bank.toml --early build/mje_bank/place.odb -j $jobs --out build/ci/mje_bank.early
 }
 
+# The released top's RTL and bench are frozen, and make signoff still checks them. The test command
+# checks the patched copies of release 1.1 in their place.
 top_checks() {
-  signoff run signoff/sargasso_mje.toml --only lock,design,bench,coverage,mutants -j $jobs --out build/ci/sargasso_mje
+  make eco-counters-sources
+  signoff run signoff/sargasso_mje_counters.toml --only lock,design,bench,coverage,mutants -j $jobs \
+    --out build/ci/sargasso_mje_counters
   make sargasso_mje-synth
   signoff run signoff/sargasso_mje.toml --early build/sargasso_mje/synth.v -j $jobs --out build/ci/sargasso_mje.early
 }
