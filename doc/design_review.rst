@@ -7,14 +7,16 @@ design work. The review worked concrete cases through the plan step by step
 and kept only faults that it could show with a failing case. Findings DR-1 to
 DR-7 come from the first reading, DR-8 to DR-11 from a second reading of
 the fixed plan, DR-12 and DR-13 from the first runs, and DR-14 and DR-15 from
-the top's first whole sign-off run, DR-16 from its later ECOs, and DR-17 to
-DR-20 from a reading of the signed-off design. Every fix below
+the top's first whole sign-off run, DR-16 from its later ECOs, DR-17 to
+DR-20 from a reading of the signed-off design, and DR-21 to DR-25 from a
+reading of release 1.0.1 as an integration team reads it. Every fix below
 is part of the specification, and each row names the testbench run
 (``+test=NAME``) or sign-off run that fails if the fault comes back.
 
 A fault is high when it returns wrong data, loses data, hangs a port or lets a
 sign-off run pass a design that breaks a limit. It is medium when it misses a
-target or leaves firmware unable to recover without a reset. No run named here
+target or leaves firmware unable to recover without a reset, and low when it
+leaves the hand-off or its records short of what integration needs. No run named here
 has been run on the RTL, and the state column gives the result.
 
 .. list-table:: Findings
@@ -280,8 +282,145 @@ has been run on the RTL, and the state column gives the result.
        with the fixed views, flat timing reads +9.5 ps across partition
        edges at func FF (clean-2, so-top-7's netlists) and +7.5 ps after the
        top's last ECO (flat-9).
+   * - DR-21
+     - The SLVT share was judged on the placed DEF, before any timing repair,
+       while the repairs after placement do use SLVT cells (7 in the final
+       bank, 34 in the final top, on the worst flat setup path among them).
+       A repair that swapped past 32% would have passed.
+     - medium
+     - The share is also measured on the final netlists of each level and
+       of the whole design, with the four partition copies counted, as part
+       of ``make signoff``. The placed check stays in the test command.
+     - ``make slvt-final``
+     - 0.03% bank, 0.08% top, 0.05% whole design (slvt-1); fails with a
+       limit under the measured share.
+   * - DR-22
+     - The hand-off SDCs sourced the sign-off command's SDC helper and
+       called ``at_mean_arrival``, so an integration team's timer could not
+       read them.
+     - medium
+     - The hand-off carries SDCs resolved by corner: each budget names the
+       register clock pin that the helper chose on the final database, and
+       nothing is sourced.
+     - ``make handoff-sdc-check``
+     - Plain OpenSTA gives sign-off's worst setup and hold to 1 fs at SS and
+       FF in both modes of both levels (hsdc-1); a wrong or missing pin
+       fails (hsdc-bad-1).
+   * - DR-23
+     - No document said what the two Murphi models check, what they found or
+       leave out, or what they cost to run.
+     - low
+     - The specification has a section on the ordering models. ``make
+       model-faults`` removes one bypass at a time from the bank model, and
+       each copy must stop on its assertion.
+     - ``make model``, ``make model-faults``
+     - Both models find no error (model-1); the three faulty copies stop on
+       their assertions (model-fault-1); an unchanged copy fails the target
+       (model-fault-bad-1).
+   * - DR-24
+     - Releases were named by tags, which do not reach the repository that
+       is handed over, and no checksum list of a release's hand-off was
+       committed, so a rebuild could not be compared with the release.
+     - low
+     - The README names each release by its commit, with its clean build and
+       runs. The release's ``SHA256SUMS`` is committed under ``runs/handoff``
+       and ``make handoff`` compares its own list with it and prints the
+       differences.
+     - ``make handoff``
+     - Equal in the build of clean-3 (handoff-2) and in clean-4
+       (handoff-3); one changed checksum fails (handoff-bad-1).
+   * - DR-25
+     - The clean builds ran in clones without the locked limits beside them,
+       so sign-off reported the lock check as not applicable there.
+     - low
+     - The release's clean build runs in a clone beside the locked limits,
+       so that its sign-off runs judge the lock.
+     - ``make signoff`` in such a clone
+     - Clean-4: the lock is judged and passes in both sign-off runs
+       (so-bank-6, so-top-11).
 
 The review also noted a budget risk that is not a fault. Edge 7 of the lookup
 path (correction, compare and way select) is estimated at about 1.0 ns of the
 1.14 ns available in LVT cells and does not close in RVT. It is the first path
 read after each synthesis.
+
+First change after release
+--------------------------
+
+Release 1.1 makes the nine statistics counters saturate and load by write, and
+sets ``ID`` to 0x4D4A4502, as an ECO on the released top (``eco/counters``).
+The change was reviewed against the requirements, the released register block,
+the interface and the release's ECO history before any work on it, by one
+reviewer who had no part in it. Findings E-1 to E-5 were fixed in the change
+before it was built.
+
+.. list-table:: Findings on the first change
+   :header-rows: 1
+   :widths: 6 26 7 29 14 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the change
+     - Test or run
+     - State
+   * - E-1
+     - About a thousand new cells placed beside ``u_apb`` and only their nets
+       routed: on this top every such route of release 1.0 stopped on
+       DRT-1231 after about 25 minutes, and a full reroute moved unchanged
+       APB nets from 319 ps to 327 ps of slew, so a bound on rerouted nets
+       sized from the patch fails.
+     - high
+     - The ECO routes the changed nets with every other wire held first, and
+       falls back to the release's full reroute on kept guides with its
+       margins (a fifth of the slew limit kept back, 10 ps of hold) if
+       DRT-1231 stops it. Sizing of unchanged drivers is allowed and counted.
+       ``nets_rerouted`` is reported, ``cells_added`` is bounded.
+     - ``make eco-counters``, its sign-off run
+     - See ``runs/eco_counters.rst``.
+   * - E-2
+     - A configuration with the released design file runs the RTL checks on
+       ``rtl/``, where ``UPDATES`` at all ones plus 1 gives 0 while the
+       netlist gives all ones, and the netlist simulation runs the released
+       bench, which expects ``ID`` 0x4D4A4501 and an error on a write to
+       0x040.
+     - high
+     - The ECO has its own design file naming the patched RTL and bench
+       copies under ``build/eco_counters`` and its own sign-off
+       configuration, which includes the top's limits file unchanged.
+     - ``signoff run signoff/sargasso_mje_counters.toml``
+     - The function groups pass on the patched copies (eco-fn-1).
+   * - E-3
+     - A write and an event in one cycle cannot be set up or seen at the
+       ports: the write takes effect in a ``clk`` cycle set by the crossing's
+       phase, every count lags its event by a register stage, and ECC events
+       come from bank reads that no port shows.
+     - medium
+     - The interface states the outcome as a window: after a write of V the
+       counter holds V plus the events counted after the write, an event near
+       the access may fall on either side, and none is counted twice.
+     - ``+test=counters`` (writes under steady traffic, checked after
+       draining)
+     - Passes in eco-fn-1; fails on a copy that drops a load when an event
+       arrives in its cycle.
+   * - E-4
+     - A saturation written as a hold branch infers an enable, every counter
+       flop changes type and so its name (``$_SDFF_PN0_`` to
+       ``$_SDFFE_PN0P_``), and no cone finds its register in the database.
+     - medium
+     - Each next value is written in full, registers are matched by RTL name
+       and type, and the ECO stops with a list when a changed register has
+       no match.
+     - ``make eco-counters-synth``
+     - Every changed register matched (``runs/eco_counters.rst``).
+   * - E-5
+     - CI took 1,307 s against an aim of 20 minutes, and a third function run
+       for the patched top would bring it near 30.
+     - medium
+     - The test command runs the patched top's lock, design, bench, coverage
+       and mutants in place of the released top's, whose RTL and bench are
+       frozen and checked by ``make signoff``, and keeps the bank's checks and
+       both levels' placement and early checks.
+     - ``make test``
+     - Passes in 3,165 s (ci-4), on a machine shared with a clean build
+       and a layout ECO; not yet timed on an idle machine.

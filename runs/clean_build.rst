@@ -1,6 +1,36 @@
 Build from a clean checkout
 ===========================
 
+Run clean-4 is one ``make -j 2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit b73fafc
+(release 1.0.2), in a folder beside the locked limits, so that sign-off compares the lock, with
+``build/`` linked to an empty folder under ``/var/cache``. Its design, constraints, flow stages and
+sign-off configuration are those of release 1.0. It took 143 minutes without a stop or a second pass,
+on a machine that was also running a layout ECO, a sign-off function run and CI, and ended without an
+error. Both sign-off runs passed with the lock judged (so-bank-6, 28 checks; so-top-11, 29 checks)::
+
+    SIGNOFF PASS mje_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sargasso_mje: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check passed, the new ones included::
+
+    PASS slvt_share: 0.08% of 42307 cells in build/sargasso_mje/final.v (limit 32%), L=17494 R=24779 SL=34
+    PASS slvt_share: 0.03% of 23147 cells in build/mje_bank/final.v (limit 32%), L=10136 R=13004 SL=7
+    PASS slvt_share: 0.05% of 134895 cells in the whole design (build/sargasso_mje/final.v + 4 x build/mje_bank/final.v) (limit 32%), L=58038 R=76795 SL=62
+    HANDOFF equal to the release list runs/handoff/SHA256SUMS: 38 files
+    HANDOFF_SDC PASS
+
+Recording left ``runs/signoff.csv`` unchanged. Against clean-3, every sign-off figure of both levels
+is the same but the bench's simulation time, and the lock check reads pass where clean-3 read not
+applicable. Both levels' final databases, netlists and streams are byte for byte clean-3's, and the
+hand-off of 38 files equals the committed list, which ``make handoff`` wrote in the clean-3 build
+with the hand-off target of release 1.0.2 (handoff-2). The resolved hand-off SDCs read in plain
+OpenSTA give sign-off's worst setup and hold slack of this build to 1 fs at SS and FF in both modes
+of both levels (hsdc-2). The release bars were then run on that build, the bank with 6 jobs and the
+top with 8 side by side (rel-bank-3 and rel-top-3, see ``runs/runs.csv``).
+
+Run clean-3
+-----------
+
 Run clean-3 is one ``make -j 2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 51b6d8b,
 with ``build/`` linked to an empty folder under ``/var/cache``. Its design, constraints, flow, scripts
 and sign-off configuration are those of release 1.0 and of commit 8e1df83 (``git diff 8e1df83

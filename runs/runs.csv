@@ -120,3 +120,19 @@ hsdc-kit-1,both,handoff,,,,,,,,"the check with the kit's sequential Liberty as d
 hsdc-bad-1,both,handoff,,,,,,,,"make handoff-sdc-check-bad: the bank's FF file resolved with the SS pin (+5.2 ps setup against sign-off) and the top's SS file without reference pins (-275 ps setup) FAIL, the good files PASS"
 handoff-2,both,handoff,,,,,,,,"make handoff with resolved SDCs (12 files in place of 4) in a copy of the clean-3 build: 38 files, list committed as runs/handoff/SHA256SUMS; every file but the SDCs has clean-3's checksum; run again it prints HANDOFF equal to the release list"
 handoff-bad-1,both,handoff,,,,,,,,"make handoff against a copy of the list with one checksum changed: prints the differing line and fails, as it must"
+clean-4,both,clean,,,,,,,,"make -j 2 signoff SIGNOFF_FLAGS=--record in a fresh clone of b73fafc (release 1.0.2) beside the locked limits, build/ linked to an empty folder: 143 min (machine shared with an ECO, a function run and CI), exit 0; both levels SIGNOFF PASS with the lock judged, every own check PASS, hand-off equal to runs/handoff/SHA256SUMS; runs/signoff.csv unchanged; final databases, netlists and GDS byte for byte clean-3's"
+so-bank-6,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,"clean-4: whole sign-off run --record: SIGNOFF PASS (28 passed, lock judged: pass); every figure as so-bank-5 but the bench's simulation time"
+so-top-11,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,"clean-4: whole sign-off run --record: SIGNOFF PASS (29 passed, lock judged: pass); every figure as so-top-10 but the bench's simulation time"
+flat-11,sargasso_mje,flat,0.0185,,0.0038,,,,,clean-4: make flat-timing: all four sessions pass; reports byte for byte as flat-10
+clock-10,both,checks,,,,,,,,clean-4: make clock-report: PASS; reports byte for byte as clock-9
+scan-10,both,checks,,,,,,,,"clean-4: make scan-flush: bank 3417 flops on 2 chains, top 19916 on 10 chains, all flushed: PASS"
+nl-10,sargasso_mje,checks,,,,,,,,clean-4: make netlist-latency: lookup_cycles 11 (bound 11): PASS
+xcheck-10,both,checks,,,,,,,,clean-4: make xcheck on the RTL and both final netlists: PASS
+stream-4,both,checks,,,,,,,,clean-4: make stream-repeat: both levels give the same bytes: PASS
+eco-probe-4,mje_bank,checks,,,,,,,,clean-4: make eco-probe: 260 split nets timed with their new load: PASS
+checks-7,both,checks,,,,,,,,"clean-4: make checks: SLVT 0.00% of 22038 and 37418 placed cells; utilisation and floorplan items ok: PASS"
+slvt-2,both,final,,,,,,,,"clean-4: make slvt-final: bank 0.03%, top 0.08%, whole design 0.05% (62 of 134895): PASS"
+hsdc-2,both,handoff,,,,,,,,"clean-4: make handoff-sdc-check: sign-off's worst setup and hold to 1 fs at SS and FF in both modes of both levels, 18 pins equal: PASS"
+handoff-3,both,handoff,,,,,,,,"clean-4: make handoff: 38 files, HANDOFF equal to the release list runs/handoff/SHA256SUMS"
+eco-fn-1,sargasso_mje,function,,,,,,,,"signoff run signoff/sargasso_mje_counters.toml --only lock,design,bench,coverage,mutants -j 4 on the release 1.1 patched copies: PASS; 12 bench runs, lines 99.255%, branches 99.149%, mutants 29 of 30 and 19 of 20 (the survivors of so-top-10, outside the register block); 4177 s"
+ci-4,both,ci,,,,,,,,".ci/run in a fresh clone of 3b63b2b with HOME an empty folder, the patched top's function groups in place of the released top's: PASS in 3165 s, beside clean-4 and a layout ECO on the same machine (the patched top's mutants ended at 3099 s)"
