@@ -26,7 +26,7 @@ hand-off of 38 files equals the committed list, which ``make handoff`` wrote in 
 with the hand-off target of release 1.0.2 (handoff-2). The resolved hand-off SDCs read in plain
 OpenSTA give sign-off's worst setup and hold slack of this build to 1 fs at SS and FF in both modes
 of both levels (hsdc-2). The release bars were then run on that build, the bank with 6 jobs and the
-top with 8 side by side (rel-bank-3 and rel-top-3, see ``runs/runs.csv``).
+top with 8 side by side: rel-bank-3 (29 checks) and rel-top-3 (30 checks), both SIGNOFF PASS with nothing open.
 
 Run clean-3
 -----------

@@ -136,3 +136,5 @@ hsdc-2,both,handoff,,,,,,,,"clean-4: make handoff-sdc-check: sign-off's worst se
 handoff-3,both,handoff,,,,,,,,"clean-4: make handoff: 38 files, HANDOFF equal to the release list runs/handoff/SHA256SUMS"
 eco-fn-1,sargasso_mje,function,,,,,,,,"signoff run signoff/sargasso_mje_counters.toml --only lock,design,bench,coverage,mutants -j 4 on the release 1.1 patched copies: PASS; 12 bench runs, lines 99.255%, branches 99.149%, mutants 29 of 30 and 19 of 20 (the survivors of so-top-10, outside the register block); 4177 s"
 ci-4,both,ci,,,,,,,,".ci/run in a fresh clone of 3b63b2b with HOME an empty folder, the patched top's function groups in place of the released top's: PASS in 3165 s, beside clean-4 and a layout ECO on the same machine (the patched top's mutants ended at 3099 s)"
+rel-bank-3,mje_bank,release,,,,,,,,"clean-4: signoff run signoff/mje_bank.toml --release -j 6, beside rel-top-3: SIGNOFF PASS (29 passed), nothing open"
+rel-top-3,sargasso_mje,release,,,,,,,,"clean-4: signoff run signoff/sargasso_mje.toml --release -j 8, beside rel-bank-3: SIGNOFF PASS (30 passed), nothing open"

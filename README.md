@@ -9,42 +9,64 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 
 ![Top level after routing](runs/sargasso_mje_route.png)
 
-**State: both levels are signed off from one uninterrupted clean build (SIGNOFF PASS).** One
-`make signoff` from a fresh clone of commit 51b6d8b (run clean-3, 120 minutes, no second pass)
-rebuilt both levels from RTL to GDS. Both whole `signoff run`s pass (so-bank-5, 27 checks;
-so-top-10, 28 checks), every own check on the final netlists passes, and both levels' release bars
-pass on that build (`signoff run --release`: rel-bank-2, 28 checks; rel-top-2, 29 checks). Clean-3
-repeats every sign-off figure of the earlier clean build clean-2 (so-bank-4, so-top-9), whose top
-needed two corrections of its ECO stage (commits ee637d5 and 8e1df83), and gives the same hand-off
-files, whose SPEF copies now leave out the extraction date (run handoff-1). The RTL is frozen at
-`MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
+**State: release 1.0.2 is signed off at both levels from one uninterrupted clean build (SIGNOFF
+PASS), in a clone where sign-off compares the lock.** One `make -j 2 signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit b73fafc (run clean-4, 143 minutes, no second pass) rebuilt
+both levels from RTL to GDS. Both whole `signoff run`s pass with the lock judged (so-bank-6, 28
+checks; so-top-11, 29 checks), every own check on the final netlists passes, the hand-off
+equals the committed checksum list, and both levels' release bars pass on that build (rel-bank-3,
+rel-top-3). Release 1.1, the first change after release (saturating, loadable statistics counters
+and `ID` 0x4D4A4502, as an ECO on the released top), is not yet signed off: its function checks
+pass (eco-fn-1), and its layout stage is open (see "Release 1.1"). The RTL of release 1.0.x is
+frozen at `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0` (6bf60aa). It rests on the clean build clean-2, with the
-sign-off runs so-bank-4 and so-top-9 and the release runs rel-bank-1 and rel-top-1. Release 1.0.1,
-tagged `v1.0.1`, has the same RTL, bench, constraints, flow stages and sign-off configuration; it
-changes the integration notes (the top's figures now come from the signed-off clean build), the run
-records, this README, the test script, whose two levels now run their flow checks side by side, and
-the hand-off, whose SPEF copies leave out the extraction date. It rests on the clean build clean-3
-(`runs/clean_build.rst`), with the sign-off runs so-bank-5 and so-top-10, which leave
-`runs/signoff.csv` as recorded, and the release runs rel-bank-2 and rel-top-2, which pass with
-nothing open. The lock was compared in the working checkout (`signoff lock`: LOCK PASS); in the
-clean clones, which have no locked copy beside them, sign-off reports it as not applicable. Both
-levels are signed off, and `make handoff` writes the hand-off views with their checksums. CI
-(`.ci/run`) passes in a fresh clone with an empty HOME in 1,307 s (run ci-2, commit 22ce3af),
-against 1,506 s before the test script ran the two levels' flow checks side by side (run ci-1).
-Items that stay open are listed below under "What is closed and what is open".
+Tags do not travel with the repository, so each release is named by its commit.
+
+| release | commit | what it changes | rests on |
+|---|---|---|---|
+| 1.0 | 6bf60aa | first signed-off release | clean build clean-2; sign-off so-bank-4, so-top-9; release rel-bank-1, rel-top-1 |
+| 1.0.1 | c88eabc | integration notes from the signed-off build, run records, test script with both levels side by side, SPEF copies in the hand-off without their date; RTL, bench, constraints, flow stages and sign-off configuration as 1.0 | clean build clean-3; sign-off so-bank-5, so-top-10; release rel-bank-2, rel-top-2 |
+| 1.0.2 | b73fafc | SLVT share judged on the final netlists (`make slvt-final`); hand-off SDCs resolved by corner, which source nothing, with their check in plain OpenSTA (`make handoff-sdc-check`); the hand-off's checksums committed (`runs/handoff/SHA256SUMS`) and compared by `make handoff`; the model-checking record (`make model`, `make model-faults`); RTL, bench, constraints, flow stages and sign-off configuration as 1.0 | clean build clean-4, lock compared; sign-off so-bank-6, so-top-11; release rel-bank-3, rel-top-3 |
+
+Release 1.0.2's build command was `make -j 2 signoff SIGNOFF_FLAGS=--record` in a fresh clone with
+`build/` linked to an empty folder under `/var/cache`, followed by the two release runs of `make release`, side by side
+(`runs/clean_build.rst`). Every sign-off figure equals clean-3's but the bench's simulation time,
+and the hand-off of 38 files equals `runs/handoff/SHA256SUMS`, which `make handoff` wrote in the
+clean-3 build (handoff-2). CI (`.ci/run`) passes in a fresh clone with an empty HOME (run ci-4,
+commit 3b63b2b, 3,165 s on a machine shared with other runs).
+
+## Release 1.1
+
+Release 1.1 changes only the top's register block (`u_apb/u_regs`): the nine statistics counters
+stop at 0xFFFFFFFF, also when one cycle adds more than one, a write to a counter's address loads it
+and completes without `apb_pslverr`, and `ID` reads 0x4D4A4502 (the interface's section on
+registers). The released `rtl/`, `tb/`, scripts and `make signoff` stay as they are and keep
+building release 1.0.x. The RTL and bench changes are patches in `eco/counters/`, which
+`make eco-counters-sources` applies to copies under `build/eco_counters/`. The change has its own
+design file (`eco/counters/design.json`) and sign-off configuration
+(`signoff/sargasso_mje_counters.toml`), which includes the top's locked limits unchanged and has a
+`[frozen]` table on the released final database. The review of the change is in
+`doc/design_review.rst` (E-1 to E-5).
+
+| item | 1.0.x | 1.1 | run |
+|---|---|---|---|
+| function groups (lock, design, bench, coverage, mutants) | PASS | PASS, 12 bench runs with `+test=counters` | so-top-11; eco-fn-1 |
+| coverage, lines and branches | 99.25%, 99.11% | 99.26%, 99.15% | so-top-11; eco-fn-1 |
+| mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (the same two survivors, outside the register block) | so-top-11; eco-fn-1 |
+| layout ECO on the released top | | not finished: 291 changed registers matched by name and type, their cones copied into the released database (1,933 cells added, 950 removed) and proved equal to the patched synthesis at 14,345 points; placed with every other cell locked, +21.0 ps setup at SS and +10.0 ps hold at FF after repair; routing open | `runs/eco_counters.rst` |
+| whole sign-off run | PASS | not run | |
 
 ## Targets and results
 
-Every figure comes from run clean-2 (`runs/clean_build.rst`): the bank and the top up to its ECO
-built from commit 1554aa0, the top from its ECO onwards from commit 8e1df83 (so-top-9 and the own
-checks after it). Run clean-3, one uninterrupted build of the same flow from commit 51b6d8b, gives
-the same figures (so-bank-5, so-top-10, flat-10, clock-9, scan-9, nl-9, stream-3). Run names are as
-in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
+The figures are those of release 1.0.x. They were first measured in run clean-2
+(`runs/clean_build.rst`), whose run names the table gives, and the uninterrupted clean builds
+clean-3 (commit 51b6d8b) and clean-4 (commit b73fafc, release 1.0.2) give every one of them again
+(so-bank-5 and -6, so-top-10 and -11, and the own checks after them). Run names are as in
+`runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -57,7 +79,7 @@ in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 | SRAMs: 20 | 20 (16 in the banks, 4 at the top) | clean-2 synthesis |
 | partition outline: 1.2 tall to 1 wide at 56%, at most 10,881 um2 | 95.04 x 114.48 um (10,880 um2), 56.5% placed | so-bank-4 goal `die_area_um2`; `make checks` in clean-2 |
 | channels between partitions: at most 10 um | 5.42 um | `make checks` in clean-2 |
-| SLVT at most 32% of cells | 0.0% at both levels | `make checks` in clean-2 |
+| SLVT at most 32% of cells | final netlists: bank 0.03% (7 of 23,147), top 0.08% (34 of 42,307), whole design with four partition copies 0.05% (62 of 134,895); placed: 0.0% | `make slvt-final` (slvt-1 on the clean-3 build, clean-4); `make checks` in clean-2 |
 | static IR drop: bank 1.0%, top 2.0% of the supply | bank 0.29%; top 1.27% VDD, 1.33% VSS at 138.99 mW, each partition at its own run's 25.35 mW | so-bank-4; so-top-9 |
 | clock skew and latency | bank 14.9 ps port skew, 203 ps mean arrival at SS; top 41.5 ps port skew, 396 ps mean arrival, clock slew 44.7 ps at TT; registers of both levels on `clk` span 97.4 ps at SS (378.1 to 475.5 ps) | so-bank-4; so-top-9; clock-8 |
 | coverage: 90% of lines and branches | bank 100% and 100%; top 99.25% and 99.11% | so-bank-4; so-top-9 |
@@ -69,20 +91,26 @@ in `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 
 Closed:
 
-- specification, interface, review table (DR-1 to DR-20), integration notes; the reference model
-  with its tests and two Murphi models of the ordering rules (`make model`, outside CI);
+- specification, interface, review table (DR-1 to DR-25, E-1 to E-5), integration notes; the
+  reference model with its tests and two Murphi models of the ordering rules, with their record
+  (`make model`, `make model-faults`, outside CI; `runs/model.rst`);
 - the full-size RTL, frozen at depth 7 (the specification's section "RTL freeze");
 - the bench, coverage and mutants at both levels; the survivors are argued in `runs/function.rst`;
 - constraints for `func` and `shift` at both levels, the flow from synthesis to GDS and the
-  hand-off views (`make handoff`, with SHA256SUMS);
-- both levels from a clean build: the bank's sign-off PASS (so-bank-4, and so-bank-5 in clean-3) and
-  release PASS (rel-bank-1, rel-bank-2), the top's sign-off PASS (so-top-9, so-top-10) and release
-  PASS (rel-top-1, rel-top-2);
-- the project's own checks on the final netlists (clean-2 and clean-3): four-state reset check (RTL and both netlists),
-  scan flush, flat timing in every mode at SS and FF with every path judged, clock report, lookup
-  bound, utilisation, SLVT share, channels and pin edges, stream repeat and the ECO parasitics probe.
+  hand-off views (`make handoff`, with SHA256SUMS compared with the release's list, and SDCs
+  resolved by corner, checked in plain OpenSTA against sign-off; `runs/handoff_sdc.rst`);
+- both levels of release 1.0.x from a clean build: the bank's sign-off PASS (so-bank-4, -5 and -6)
+  and release PASS (rel-bank-1 to -3), the top's sign-off PASS (so-top-9, -10 and -11) and release
+  PASS (rel-top-1 to -3), the lock judged in clean-4;
+- the project's own checks on the final netlists (clean-2 to clean-4): four-state reset check (RTL
+  and both netlists), scan flush, flat timing in every mode at SS and FF with every path judged,
+  clock report, lookup bound, utilisation, SLVT share placed and final, channels and pin edges,
+  stream repeat, the ECO parasitics probe and the hand-off SDC check;
+- release 1.1's function side: patches, design file, sign-off configuration, and its function
+  groups at PASS (eco-fn-1).
 
-Open: nothing in `signoff/pending`, which is empty. By class: timing, electrical, IR, DRC, LVS,
+Open: release 1.1's layout ECO and its whole sign-off run (`runs/eco_counters.rst` says where the ECO
+stands). Nothing is in `signoff/pending`, which is empty. By class: timing, electrical, IR, DRC, LVS,
 clocks and function have no open item. DRC ran on the 125 of the die's 624 windows that sign-off
 drew (its default seed) and found no judged marker; sign-off has no antenna rules for the kit.
 
@@ -94,11 +122,18 @@ long-wire slews by up to 8 ps, so its slew repair keeps a fifth of the limit bac
 hold repair from +10.0 ps to the +6.8 ps that sign-off reads (so-top-9); the north partition copies
 stand 0.024 um off the top's row grid (the integration notes); the build's own SPEF files carry the
 date of their extraction, so a stage after an extraction that is run again is rebuilt even where its
-parasitics are the same (the hand-off copies leave the date out); CI takes 22
-minutes (ci-2) against the aim of about 20, since the Verilator build of each level's bench,
-coverage and mutant models takes about 9 minutes of it.
+parasitics are the same (the hand-off copies leave the date out), and a build whose files are older
+than a fresh checkout's scripts runs such stages again; CI took 22 minutes (ci-2, ci-3) against the
+aim of about 20, since the Verilator build of each level's bench, coverage and mutant models takes
+about 9 minutes of it; the shift mode must be timed with the kit's sequential Liberty without the
+clock gates' falling-arc condition, which the hand-off does not ship (`make handoff-sdc` writes
+such copies; integration notes); only the bank model has fault copies, so nothing shows that
+`update_order` fails without its rules; release 1.1's bench places ECC and eviction events 18 and
+20 cycles after their update, measured by a probe, so much heavier bank queueing than the bench's
+could make its window check too tight.
 
-Records: `runs/clean_build.rst` (the clean build), `runs/sargasso_mje_route.rst`,
+Records: `runs/clean_build.rst` (the clean builds), `runs/model.rst`, `runs/handoff_sdc.rst`,
+`runs/eco_counters.rst`, `runs/sargasso_mje_route.rst`,
 `runs/mje_bank_route.rst`, `runs/flat_timing.rst`, `runs/level_checks.rst`, `runs/function.rst`,
 `runs/synthesis.rst`, `runs/placement.rst`, report excerpts in `runs/excerpts/`;
 `runs/signoff.csv` holds each level's recorded figures.
@@ -114,23 +149,28 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the bank and
+on release 1.1's patched top (whose released RTL and bench `make signoff` checks),
 the four-state reset check in Icarus, the bank through placement with its floorplan and scan
 checks, and `signoff run --early` on the placed bank and the synthesised top. The two levels run
 side by side on 7 jobs each. `.ci/run` installs pytest, the one package that the tests import
 beyond the tools above, and needs no apt package. In a fresh clone with an empty HOME it took
-1,307 s (ci-2) and 1,282 s (ci-3), most of it in the Verilator builds of the bench.
+1,307 s (ci-2) and 1,282 s (ci-3) on an idle machine, most of it in the Verilator builds of the
+bench, and 3,165 s with the patched top (ci-4, commit 3b63b2b) beside a clean build and a
+layout ECO.
 
 Other targets: `make place` (both levels through placement), `make mje_bank-<stage>` and
 `make sargasso_mje-<stage>` for one stage, `make mje_bank-abstract` (the routed bank and its
 views), `make sargasso_mje-final sargasso_mje-views` (the routed top), `make checks` (utilisation,
-SLVT share, floorplan targets), `make model` (Murphi models), and the project's own checks on the
+SLVT share, floorplan targets), `make model` and `make model-faults` (Murphi models and their
+fault copies), and the project's own checks on the
 final netlists: `make xcheck`, `make scan-flush`, `make flat-timing`, `make clock-report`,
-`make netlist-latency`, `make stream-repeat`, `make eco-probe`. `make handoff` collects both levels'
-views (GDS, LEF, Liberty, netlist, SPEF, SDC), the flat timing and clock reports and their
-checksums under `build/handoff/`. `make signoff` builds every level, runs the sign-off command on
+`make netlist-latency`, `make stream-repeat`, `make eco-probe`, `make slvt-final`,
+`make handoff-sdc-check`. `make handoff` collects both levels' views (GDS, LEF, Liberty, netlist,
+SPEF, SDCs resolved by corner), the flat timing and clock reports and their checksums under
+`build/handoff/`, and compares the checksums with `runs/handoff/SHA256SUMS`. `make signoff` builds every level, runs the sign-off command on
 each (the bank's beside the top's layout) and then the project's own checks and the hand-off; on
-this machine (15 cores) that took 120 minutes (clean-3). `make signoff SIGNOFF_FLAGS=--record`
+this machine (15 cores) that took 120 minutes (clean-3) and 143 minutes beside other runs (clean-4). `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`, and `make release` then runs the release bars at both levels. `make
 excerpts` writes the worst paths of both levels and of flat timing to `runs/excerpts/`.
 `build/` is best a link to a folder outside the checkout.
