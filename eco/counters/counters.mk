@@ -17,3 +17,137 @@ $(ECO_COUNTERS)/sources.done: $(ECO_COUNTERS)/sources.sum
 	touch $@
 
 eco-counters-sources: $(ECO_COUNTERS)/sources.done
+
+# The physical ECO on the released top's routed database: synthesis of the patched RTL, the changed
+# registers' cones copied into the database (flow/eco_counters), placement and repair of the new cells
+# with every other cell locked, routing, and the top's final files and views, all under ECO_TOP.
+# The released levels are read as files that `make signoff` built, by their absolute paths, so that the
+# ECO never runs a stage of the release again.
+ECO_TOP := $(ECO_COUNTERS)/sargasso_mje
+ECO_RELEASE := $(abspath $(BUILD_DIR)/sargasso_mje)
+ECO_BANK := $(abspath $(BUILD_DIR)/mje_bank)
+ECO_SDC := $(call sdc_file,sargasso_mje)
+ECO_SCRIPTS := flow/eco_counters
+ECO_FLOW_LIB := $(FLOW_LIB) flow/lib/timing.tcl flow/sargasso_mje/setup.tcl $(ECO_SDC)
+ECO_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_COUNTERS) SDC_FILE=$(ECO_SDC) THREADS=$(TOP_THREADS) \
+	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+ECO_CORNERS := slow fast typical
+ECO_SPEF := $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/sargasso_mje_$(corner).spef)
+ECO_VIEWS := $(ECO_TOP)/sargasso_mje.lef $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/sargasso_mje_$(corner).lib)
+ECO_NETLIST_TOOLS := $(ECO_SCRIPTS)/netlist.py $(ECO_SCRIPTS)/compare.py $(ECO_SCRIPTS)/cones.py
+
+.PHONY: eco-counters eco-counters-synth eco-counters-place eco-counters-route eco-counters-report
+
+$(ECO_TOP)/synth.sum: $(ECO_COUNTERS)/sources.sum $(ECO_COUNTERS)/sources.done flow/lib/synth.tcl flow/lib/clock_gate.v \
+		flow/lib/platform.tcl flow/sargasso_mje/setup.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum | $(LIB_FILES)
+	@mkdir -p $(ECO_TOP)/logs
+	TMPDIR=/tmp LEVEL=sargasso_mje BUILD_DIR=$(ECO_COUNTERS) RTL_DIR=$(ECO_COUNTERS)/rtl \
+		$(YOSYS) -q -l $(ECO_TOP)/logs/synth.log -c flow/lib/synth.tcl
+
+# Modules and registers against the release's synthesis, the registers whose logic changed, and their
+# cones from the new synthesis. A changed register without a match in the release stops here.
+$(ECO_TOP)/cones.sum: $(ECO_RELEASE)/synth.v $(ECO_TOP)/synth.v $(ECO_NETLIST_TOOLS) FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/cones.tcl: $(ECO_TOP)/cones.sum
+	python3 $(ECO_SCRIPTS)/compare.py --old $(ECO_RELEASE)/synth.v --new $(ECO_TOP)/synth.v --lib-cache $(LIB_CACHE) \
+		--unit u_apb/u_regs --flatten u_counters --work $(ECO_TOP)/work/compare \
+		--report $(ECO_TOP)/reports/synth_compare.txt --roots $(ECO_TOP)/changed_registers.txt
+	python3 $(ECO_SCRIPTS)/cones.py --old $(ECO_RELEASE)/synth.v --new $(ECO_TOP)/synth.v --lib-cache $(LIB_CACHE) \
+		--unit u_apb/u_regs --flatten u_counters --roots $(ECO_TOP)/changed_registers.txt --output $@
+
+# the netlist change, proved against the new synthesis at every register and output but the scan outputs
+$(ECO_TOP)/netlist.sum: $(ECO_TOP)/cones.tcl $(ECO_RELEASE)/final.odb $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/netlist.tcl \
+		$(ECO_SCRIPTS)/check_netlist.py FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/netlist.odb: $(ECO_TOP)/netlist.sum
+	ECO_START_DB=$(ECO_RELEASE)/final.odb $(ECO_RUN) -log $(ECO_TOP)/logs/netlist.log $(ECO_SCRIPTS)/netlist.tcl
+	python3 $(ECO_SCRIPTS)/check_netlist.py --synth $(ECO_TOP)/synth.v --layout $(ECO_TOP)/netlist.v \
+		--lib-cache $(LIB_CACHE) --block-lib $(ECO_BANK)/mje_bank_slow.lib --inserted scan_out \
+		--work $(ECO_TOP)/work/check_netlist --report $(ECO_TOP)/reports/netlist_equiv.txt
+
+# the release's timing in the ECO's terms, from its database and parasitics
+$(ECO_TOP)/reports/before_metrics.txt: $(ECO_RELEASE)/final.odb $(ECO_RELEASE)/sargasso_mje_slow.spef \
+		$(ECO_RELEASE)/sargasso_mje_fast.spef $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/timing.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	ECO_REPORT_DIR=$(ECO_RELEASE) ECO_REPORT_TAG=before $(ECO_RUN) -log $(ECO_TOP)/logs/timing_before.log \
+		$(ECO_SCRIPTS)/timing.tcl
+
+$(ECO_TOP)/place.sum: $(ECO_TOP)/netlist.odb $(ECO_RELEASE)/sargasso_mje_slow.spef $(ECO_RELEASE)/sargasso_mje_fast.spef \
+		$(ECO_FLOW_LIB) flow/lib/eco.tcl $(ECO_SCRIPTS)/place.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/eco_place.odb: $(ECO_TOP)/place.sum
+	ECO_START_DIR=$(ECO_RELEASE) $(ECO_RUN) -log $(ECO_TOP)/logs/place.log $(ECO_SCRIPTS)/place.tcl
+
+# Routing of the changed nets alone, every other wire held. On DRT-1231 (status 3), which stopped every
+# ECO route of this top in release 1.0, the release's reroute of every signal wire on the kept guides.
+$(ECO_TOP)/route.sum: $(ECO_TOP)/eco_place.odb $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/route_held.tcl $(ECO_SCRIPTS)/route_splice.tcl \
+		flow/lib/eco_route.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/route.odb: $(ECO_TOP)/route.sum
+	rm -f $(ECO_TOP)/route_held.def
+	$(ECO_RUN) -log $(ECO_TOP)/logs/route_held.log $(ECO_SCRIPTS)/route_held.tcl; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		$(ECO_RUN) -log $(ECO_TOP)/logs/route_splice.log $(ECO_SCRIPTS)/route_splice.tcl; status=$$?; fi; \
+	if [ $$status -eq 3 ]; then \
+		ECO_REROUTE_ALL=1 ECO_OUTPUT=route.odb $(ECO_RUN) -log $(ECO_TOP)/logs/eco_reroute.log flow/lib/eco_route.tcl \
+		|| exit 1; \
+	elif [ $$status -ne 0 ]; then exit $$status; fi
+	test -f $@
+
+$(ECO_TOP)/masters.sum: $(ECO_TOP)/route.odb $(ECO_BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/masters.sum
+	SOURCE_DB=$(ECO_TOP)/route.odb TARGET_DB=$@ $(ECO_RUN) -log $(ECO_TOP)/logs/masters.log flow/lib/block_masters.tcl
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/final.odb flow/lib/final.tcl
+	$(ECO_RUN) -log $(ECO_TOP)/logs/final.log flow/lib/final.tcl
+
+$(ECO_SPEF) &: $(ECO_TOP)/final.odb flow/lib/extract.tcl
+	SOURCE_DB=$(ECO_TOP)/final.odb SPEF_FILES="$(ECO_SPEF)" $(ECO_RUN) -log $(ECO_TOP)/logs/extract.log flow/lib/extract.tcl
+
+$(ECO_TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(or $(FLOW_HOME),/opt/orfs/flow)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(ECO_TOP) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+		$(foreach macro,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(ECO_BANK)/mje_bank.lef
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TOP)/klayout.lyt $(ECO_BANK)/final.gds flow/lib/gds_rewrite.py
+	$(call stream_gds,sargasso_mje,$(ECO_TOP),fake(ram|regfile).*,$(BANK_GDS) $(ECO_BANK)/final.gds,$@)
+
+$(ECO_TOP)/views.sdc: $(ECO_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.tmp
+	! grep -q 'set_driving_cell' $@.tmp
+	mv $@.tmp $@
+
+$(ECO_VIEWS) $(ECO_TOP)/sargasso_mje.v &: $(ECO_TOP)/final.odb $(ECO_SPEF) $(ECO_TOP)/views.sdc flow/lib/views.tcl \
+		$(EARLY_CAP_LIBS)
+	for corner in $(ECO_CORNERS); do \
+		CORNERS=$$corner LEVEL=sargasso_mje BUILD_DIR=$(ECO_COUNTERS) SDC_FILE=$(ECO_TOP)/views.sdc THREADS=$(TOP_THREADS) \
+		BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) \
+		-log $(ECO_TOP)/logs/views_$$corner.log flow/lib/views.tcl || exit 1; done
+
+# figures of the change: timing before and after, cells and nets against the release, removed cells
+$(ECO_TOP)/reports/after_metrics.txt: $(ECO_TOP)/final.odb $(ECO_SPEF) $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/timing.tcl
+	ECO_REPORT_DIR=$(ECO_TOP) ECO_REPORT_TAG=after $(ECO_RUN) -log $(ECO_TOP)/logs/timing_after.log \
+		$(ECO_SCRIPTS)/timing.tcl
+
+$(ECO_TOP)/reports/eco_figures.txt $(ECO_TOP)/reports/frozen_except.txt &: $(ECO_RELEASE)/final.def $(ECO_TOP)/final.def \
+		$(ECO_SCRIPTS)/compare_layouts.py
+	python3 $(ECO_SCRIPTS)/compare_layouts.py --before $(ECO_RELEASE)/final.def --after $(ECO_TOP)/final.def \
+		--figures $(ECO_TOP)/reports/eco_figures.txt --removed $(ECO_TOP)/reports/frozen_except.txt
+
+eco-counters-synth: $(ECO_TOP)/cones.tcl
+eco-counters-place: $(ECO_TOP)/eco_place.odb
+eco-counters-route: $(ECO_TOP)/route.odb
+eco-counters-report: $(ECO_TOP)/reports/before_metrics.txt $(ECO_TOP)/reports/after_metrics.txt \
+	$(ECO_TOP)/reports/eco_figures.txt
+eco-counters: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_SPEF) $(ECO_VIEWS) eco-counters-report
