@@ -101,11 +101,37 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/route.sum
 	elif [ $$status -ne 0 ]; then exit $$status; fi
 	test -f $@
 
-$(ECO_TOP)/masters.sum: $(ECO_TOP)/route.odb $(ECO_BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
+# A second round of the release's own ECO (flow/lib/eco.tcl, then its full reroute) on the routed change,
+# with parasitics extracted from it. The placement estimates that the first round repaired on read a
+# load decode net of the counters at 156 ps of slew, which routed at 468 ps (run eco-counters-route-3).
+ECO_ROUND := $(ECO_TOP)/round2
+ECO_ROUND_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_ROUND) SDC_FILE=$(ECO_SDC) THREADS=$(TOP_THREADS) \
+	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+ECO_ROUND_SPEF := $(ECO_ROUND)/eco_parasitics/SS.spef $(ECO_ROUND)/eco_parasitics/FF.spef
+
+$(ECO_ROUND_SPEF) &: $(ECO_TOP)/route.odb flow/lib/extract.tcl
+	@mkdir -p $(@D) $(ECO_ROUND)/sargasso_mje/logs
+	SOURCE_DB=$(ECO_TOP)/route.odb SPEF_FILES="$(ECO_ROUND_SPEF)" $(ECO_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/extract.log \
+		flow/lib/extract.tcl
+
+$(ECO_ROUND)/sargasso_mje/eco.sum: $(ECO_TOP)/route.odb $(ECO_ROUND_SPEF) $(ECO_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_route.tcl \
+		flow/sargasso_mje/eco.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
+	@mkdir -p $(ECO_ROUND)/sargasso_mje/logs
+	cp $(ECO_TOP)/route.odb $(ECO_ROUND)/sargasso_mje/fill.odb
+	rm -f $(ECO_ROUND)/sargasso_mje/eco_place.odb
+	ECO_OUTPUT=route.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco.log \
+		flow/lib/eco.tcl
+	$(call eco_route,$(ECO_ROUND)/sargasso_mje,ECO_OUTPUT=route.odb ECO_REROUTE_ALL=1 $(ECO_ROUND_RUN),route.odb)
+
+$(ECO_TOP)/masters.sum: $(ECO_ROUND)/sargasso_mje/route.odb $(ECO_BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
 	$(hash_inputs)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/masters.sum
-	SOURCE_DB=$(ECO_TOP)/route.odb TARGET_DB=$@ $(ECO_RUN) -log $(ECO_TOP)/logs/masters.log flow/lib/block_masters.tcl
+	SOURCE_DB=$(ECO_ROUND)/sargasso_mje/route.odb TARGET_DB=$@ $(ECO_RUN) -log $(ECO_TOP)/logs/masters.log \
+		flow/lib/block_masters.tcl
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/final.odb flow/lib/final.tcl
 	$(ECO_RUN) -log $(ECO_TOP)/logs/final.log flow/lib/final.tcl
@@ -147,7 +173,7 @@ $(ECO_TOP)/reports/eco_figures.txt $(ECO_TOP)/reports/frozen_except.txt &: $(ECO
 
 eco-counters-synth: $(ECO_TOP)/cones.tcl
 eco-counters-place: $(ECO_TOP)/eco_place.odb
-eco-counters-route: $(ECO_TOP)/route.odb
+eco-counters-route: $(ECO_ROUND)/sargasso_mje/route.odb
 eco-counters-report: $(ECO_TOP)/reports/before_metrics.txt $(ECO_TOP)/reports/after_metrics.txt \
 	$(ECO_TOP)/reports/eco_figures.txt
 eco-counters: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_SPEF) $(ECO_VIEWS) eco-counters-report

@@ -1,5 +1,5 @@
 """Compares the ECO's final DEF with the release's: cells added, removed, resized and moved, fill apart,
-and nets whose wiring differs. Writes the figures and the list of removed cells."""
+and nets whose wiring differs. Writes the figures and the release's cells that were removed or moved."""
 
 import argparse
 import re
@@ -72,11 +72,11 @@ def main():
             handle.write(f"resized {name} {logic_before[name][0]} {logic_after[name][0]}\n")
         for name in moved:
             handle.write(f"moved {name} {' '.join(logic_before[name][1])} {' '.join(logic_after[name][1])}\n")
+    # Cells of the release that the change removed or moved, one a line, named as sign-off's frozen
+    # check prints them: a dot between levels and plain brackets. Fill is not in its count.
     with open(arguments.removed, "w") as handle:
-        for name in removed:
-            handle.write(f"{name}\n")
-        for name in fill_gone:
-            handle.write(f"{name}\n")
+        for name in removed + moved:
+            handle.write(name.replace("\\[", "[").replace("\\]", "]").replace("/", ".") + "\n")
     print("\n".join(lines))
 
 
