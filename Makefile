@@ -500,7 +500,8 @@ signoff: signoff-sargasso_mje
 	$(MAKE) xcheck XCHECK_NETLISTS="$(TOP)/final.v $(BANK)/final.v" CHECKS_DIR=$(BUILD_DIR)/checks/netlist || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
-	for level in $(LEVELS); do \
+	$(MAKE) signoff-eco-counters || status=1; \
+	for level in $(LEVELS) sargasso_mje_counters; do \
 		test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || { echo "signoff run of $$level failed"; status=1; }; done; \
 	exit $$status
 

@@ -4,6 +4,7 @@ STA ?= sta
 
 # four-state reset check, on the RTL or, with XCHECK_NETLISTS set, on the top and bank netlists
 XCHECK_NETLISTS ?=
+XCHECK_RTL ?= rtl
 
 # scan netlists of each level
 SCAN_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
@@ -14,6 +15,8 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
 FLAT_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
+# the top's parasitics, as PREFIX_CORNER.spef
+FLAT_TOP_SPEF ?= $(BUILD_DIR)/sargasso_mje/sargasso_mje
 
 # clock arrival at the registers, the bank alone and both levels together
 CLOCK_CORNERS ?= slow fast
@@ -22,11 +25,12 @@ CLOCK_CORNERS ?= slow fast
 NETSIM_TOP_NETLIST ?= $(BUILD_DIR)/sargasso_mje/final.v
 NETSIM_BANK_NETLIST ?= $(BUILD_DIR)/mje_bank/final.v
 NETSIM_BOUND ?= 11
+NETSIM_BENCH ?= tb
 
 .PHONY: xcheck scan-flush scan-flush-bank scan-flush-top flat-timing clock-report netlist-latency slvt-final
 
 xcheck:
-	python3 scripts/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck \
+	python3 scripts/xcheck/xcheck.py --work $(CHECKS_DIR)/xcheck --rtl $(XCHECK_RTL) \
 		$(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist))
 
 scan-flush: scan-flush-bank scan-flush-top
@@ -46,7 +50,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_BANK_NETLIST) \
-			TOP_SPEF=$(BUILD_DIR)/sargasso_mje/sargasso_mje_$$corner.spef \
+			TOP_SPEF=$(FLAT_TOP_SPEF)_$$corner.spef \
 			BLOCK_SPEF=$(BUILD_DIR)/mje_bank/mje_bank_$$corner.spef \
 			REPORT=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.rpt \
 			$(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 \
@@ -63,7 +67,8 @@ slvt-final:
 
 netlist-latency:
 	python3 scripts/netlist_sim/netlist_sim.py --top-netlist $(NETSIM_TOP_NETLIST) \
-		--bank-netlist $(NETSIM_BANK_NETLIST) --bound $(NETSIM_BOUND) --work $(CHECKS_DIR)/netlist_latency
+		--bank-netlist $(NETSIM_BANK_NETLIST) --bound $(NETSIM_BOUND) --bench $(NETSIM_BENCH) \
+		--work $(CHECKS_DIR)/netlist_latency
 
 # every session runs, and the target fails if any of them failed
 clock-report:
@@ -72,7 +77,7 @@ clock-report:
 	for level in mje_bank sargasso_mje; do \
 		for corner in $(CLOCK_CORNERS); do \
 			LEVEL=$$level CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) BLOCK_NETLIST=$(FLAT_BANK_NETLIST) \
-			TOP_SPEF=$(BUILD_DIR)/sargasso_mje/sargasso_mje_$$corner.spef \
+			TOP_SPEF=$(FLAT_TOP_SPEF)_$$corner.spef \
 			BLOCK_SPEF=$(BUILD_DIR)/mje_bank/mje_bank_$$corner.spef \
 			REPORT=$(CHECKS_DIR)/clock_report/$${level}_$$corner.rpt \
 			$(STA) -no_init -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/$${level}_$$corner.log 2>&1 \

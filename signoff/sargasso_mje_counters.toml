@@ -1,7 +1,8 @@
 # Release 1.1: saturating, loadable statistics counters, as an ECO on the released top. Only the
 # register block (u_apb/u_regs) changes; everything below the files and the frozen table is the
 # released top's.
-include = "signoff/sargasso_mje.limits.toml"
+# The second file holds the [frozen] table's except list and reason, written by the ECO's report stage.
+include = ["signoff/sargasso_mje.limits.toml", "signoff/sargasso_mje_counters.except.toml"]
 design = "eco/counters/design.json"
 
 [files]
@@ -10,14 +11,16 @@ odb = "build/eco_counters/sargasso_mje/final.odb"
 gds = "build/eco_counters/sargasso_mje/final.gds"
 
 # The ECO starts from the released routed database and keeps its pins, outline, placement and
-# clock tree.
+# clock tree. The cells that it removes or moves are listed, with the reason, in
+# signoff/sargasso_mje_counters.except.toml, which flow/eco_counters/compare_layouts.py writes from the
+# final DEF; the rebuilt check below holds the committed list equal to the build's.
 [frozen]
 start = "build/sargasso_mje/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# except is filled from the cells that the ECO removes from the register block's changed cones,
-# and the reason then names them
-except = []
-reason = "to be filled by the physical ECO: the register block's cells that the patch removes"
+
+[[rebuilt]]
+committed = "signoff/sargasso_mje_counters.except.toml"
+built = "build/eco_counters/sargasso_mje/reports/frozen_except.toml"
 
 # Cells added by the ECO: the synthesised size of the patch's changed cones times 1.5, for buffers
 # and repair. The cones are the combinational cells of u_apb/u_regs/u_counters in a synthesis of the

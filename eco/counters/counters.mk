@@ -84,17 +84,24 @@ $(ECO_TOP)/place.sum: $(ECO_TOP)/netlist.odb $(ECO_RELEASE)/sargasso_mje_slow.sp
 $(ECO_TOP)/eco_place.odb: $(ECO_TOP)/place.sum
 	ECO_START_DIR=$(ECO_RELEASE) $(ECO_RUN) -log $(ECO_TOP)/logs/place.log $(ECO_SCRIPTS)/place.tcl
 
-# Routing of the changed nets alone, every other wire held. On DRT-1231 (status 3), which stopped every
-# ECO route of this top in release 1.0, the release's reroute of every signal wire on the kept guides.
+# Routing of the changed nets alone, every other wire held, was tried first (E-1): in run
+# eco-counters-route-1 it stood at 2,942 markers after four passes (40 minutes), where the full route
+# of the same placement ends clean, so the rule goes straight to the release's reroute of every signal
+# wire on the kept guides, and ECO_HELD_ROUTE=1 tries the held route again first. On DRT-1231
+# (status 3) or markers left after its passes, the held route falls back to the full reroute.
+ECO_HELD_ROUTE ?= 0
+
 $(ECO_TOP)/route.sum: $(ECO_TOP)/eco_place.odb $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/route_held.tcl $(ECO_SCRIPTS)/route_splice.tcl \
 		flow/lib/eco_route.tcl FORCE
 	$(hash_inputs)
 
 $(ECO_TOP)/route.odb: $(ECO_TOP)/route.sum
 	rm -f $(ECO_TOP)/route_held.def
-	$(ECO_RUN) -log $(ECO_TOP)/logs/route_held.log $(ECO_SCRIPTS)/route_held.tcl; status=$$?; \
-	if [ $$status -eq 0 ]; then \
-		$(ECO_RUN) -log $(ECO_TOP)/logs/route_splice.log $(ECO_SCRIPTS)/route_splice.tcl; status=$$?; fi; \
+	status=3; \
+	if [ "$(ECO_HELD_ROUTE)" = 1 ]; then \
+		$(ECO_RUN) -log $(ECO_TOP)/logs/route_held.log $(ECO_SCRIPTS)/route_held.tcl; status=$$?; \
+		if [ $$status -eq 0 ]; then \
+			$(ECO_RUN) -log $(ECO_TOP)/logs/route_splice.log $(ECO_SCRIPTS)/route_splice.tcl; status=$$?; fi; fi; \
 	if [ $$status -eq 3 ]; then \
 		ECO_REROUTE_ALL=1 ECO_OUTPUT=route.odb $(ECO_RUN) -log $(ECO_TOP)/logs/eco_reroute.log flow/lib/eco_route.tcl \
 		|| exit 1; \
@@ -126,11 +133,34 @@ $(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 		flow/lib/eco.tcl
 	$(call eco_route,$(ECO_ROUND)/sargasso_mje,ECO_OUTPUT=route.odb ECO_REROUTE_ALL=1 $(ECO_ROUND_RUN),route.odb)
 
-$(ECO_TOP)/masters.sum: $(ECO_ROUND)/sargasso_mje/route.odb $(ECO_BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
+# A third round on the second's routed database and its extracted parasitics, which changes no wire:
+# drivers of pins over the slew limit and cells on paths that miss setup take the next faster threshold
+# voltage of the same cell (flow/eco_counters/vt_swap.tcl). The second round's full reroute left 16 pins
+# over the slew limit (run eco-counters-round2), and any repair that adds a cell needs another route.
+ECO_SWAP := $(ECO_TOP)/round3
+ECO_SWAP_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_SWAP) SDC_FILE=$(ECO_SDC) THREADS=$(TOP_THREADS) \
+	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+ECO_SWAP_SPEF := $(ECO_SWAP)/eco_parasitics/SS.spef $(ECO_SWAP)/eco_parasitics/FF.spef
+
+$(ECO_SWAP_SPEF) &: $(ECO_ROUND)/sargasso_mje/route.odb flow/lib/extract.tcl
+	@mkdir -p $(@D) $(ECO_SWAP)/sargasso_mje/logs
+	SOURCE_DB=$(ECO_ROUND)/sargasso_mje/route.odb SPEF_FILES="$(ECO_SWAP_SPEF)" $(ECO_RUN) \
+		-log $(ECO_SWAP)/sargasso_mje/logs/extract.log flow/lib/extract.tcl
+
+$(ECO_SWAP)/sargasso_mje/swap.sum: $(ECO_ROUND)/sargasso_mje/route.odb $(ECO_SWAP_SPEF) $(ECO_FLOW_LIB) \
+		$(ECO_SCRIPTS)/vt_swap.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_SWAP)/sargasso_mje/route.odb: $(ECO_SWAP)/sargasso_mje/swap.sum
+	@mkdir -p $(ECO_SWAP)/sargasso_mje/logs
+	SOURCE_DB=$(ECO_ROUND)/sargasso_mje/route.odb TARGET_DB=$@ ECO_PARASITICS=$(ECO_SWAP)/eco_parasitics \
+		$(ECO_SWAP_RUN) -log $(ECO_SWAP)/sargasso_mje/logs/vt_swap.log $(ECO_SCRIPTS)/vt_swap.tcl
+
+$(ECO_TOP)/masters.sum: $(ECO_SWAP)/sargasso_mje/route.odb $(ECO_BANK)/mje_bank.lef $(FLOW_LIB) flow/lib/block_masters.tcl FORCE
 	$(hash_inputs)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/masters.sum
-	SOURCE_DB=$(ECO_ROUND)/sargasso_mje/route.odb TARGET_DB=$@ $(ECO_RUN) -log $(ECO_TOP)/logs/masters.log \
+	SOURCE_DB=$(ECO_SWAP)/sargasso_mje/route.odb TARGET_DB=$@ $(ECO_RUN) -log $(ECO_TOP)/logs/masters.log \
 		flow/lib/block_masters.tcl
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(ECO_TOP)/final.odb flow/lib/final.tcl
@@ -166,14 +196,94 @@ $(ECO_TOP)/reports/after_metrics.txt: $(ECO_TOP)/final.odb $(ECO_SPEF) $(ECO_FLO
 	ECO_REPORT_DIR=$(ECO_TOP) ECO_REPORT_TAG=after $(ECO_RUN) -log $(ECO_TOP)/logs/timing_after.log \
 		$(ECO_SCRIPTS)/timing.tcl
 
-$(ECO_TOP)/reports/eco_figures.txt $(ECO_TOP)/reports/frozen_except.txt &: $(ECO_RELEASE)/final.def $(ECO_TOP)/final.def \
-		$(ECO_SCRIPTS)/compare_layouts.py
+# The except list of the sign-off configuration's [frozen] table is written here too, and the committed
+# copy (signoff/sargasso_mje_counters.except.toml) is held equal to it by sign-off's rebuilt check.
+$(ECO_TOP)/reports/eco_figures.txt $(ECO_TOP)/reports/frozen_except.txt $(ECO_TOP)/reports/frozen_except.toml &: \
+		$(ECO_RELEASE)/final.def $(ECO_TOP)/final.def $(ECO_SCRIPTS)/compare_layouts.py
 	python3 $(ECO_SCRIPTS)/compare_layouts.py --before $(ECO_RELEASE)/final.def --after $(ECO_TOP)/final.def \
-		--figures $(ECO_TOP)/reports/eco_figures.txt --removed $(ECO_TOP)/reports/frozen_except.txt
+		--figures $(ECO_TOP)/reports/eco_figures.txt --removed $(ECO_TOP)/reports/frozen_except.txt \
+		--except-toml $(ECO_TOP)/reports/frozen_except.toml
 
 eco-counters-synth: $(ECO_TOP)/cones.tcl
 eco-counters-place: $(ECO_TOP)/eco_place.odb
-eco-counters-route: $(ECO_ROUND)/sargasso_mje/route.odb
+eco-counters-route: $(ECO_SWAP)/sargasso_mje/route.odb
 eco-counters-report: $(ECO_TOP)/reports/before_metrics.txt $(ECO_TOP)/reports/after_metrics.txt \
 	$(ECO_TOP)/reports/eco_figures.txt
 eco-counters: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_SPEF) $(ECO_VIEWS) eco-counters-report
+
+# The project's own checks on the ECO's netlist with the released bank: scan flush, flat timing of both
+# modes at SS and FF, the clock report, the lookup bound in the netlist simulation with the patched bench,
+# the SLVT share, and the four-state check on the patched RTL and on both netlists.
+ECO_CHECKS := $(ECO_COUNTERS)/checks
+ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) SCAN_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_NETLIST=$(ECO_TOP)/final.v \
+	FLAT_TOP_SPEF=$(ECO_TOP)/sargasso_mje NETSIM_TOP_NETLIST=$(ECO_TOP)/final.v NETSIM_BENCH=$(ECO_COUNTERS)/tb
+
+.PHONY: eco-counters-checks eco-counters-handoff eco-counters-handoff-sdc signoff-eco-counters
+
+eco-counters-checks: eco-counters
+	status=0; \
+	$(MAKE) -k scan-flush-top flat-timing clock-report netlist-latency slvt-final $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) xcheck XCHECK_RTL=$(ECO_COUNTERS)/rtl CHECKS_DIR=$(ECO_CHECKS)/rtl || status=1; \
+	$(MAKE) xcheck XCHECK_NETLISTS="$(ECO_TOP)/final.v $(ECO_BANK)/final.v" CHECKS_DIR=$(ECO_CHECKS)/netlist || status=1; \
+	exit $$status
+
+# the changed top's constraints with each port budget's reference pin resolved on its own database, as
+# scripts/handoff_sdc.mk does for the released levels
+ECO_HANDOFF_SDC := $(ECO_COUNTERS)/handoff_sdc
+define eco_sdc_rule
+$(ECO_HANDOFF_SDC)/sargasso_mje.$(1).$(2).sdc: $(ECO_TOP)/final.odb $(ECO_TOP)/sargasso_mje_$(2).spef \
+		constraints/sargasso_mje.$(1).sdc flow/lib/platform.tcl flow/lib/common.tcl flow/sargasso_mje/setup.tcl \
+		$(HANDOFF_SDC_SCRIPTS) $(call handoff_sdc_cell_libs,$(HANDOFF_SDC_CODE_$(2))) \
+		$(call handoff_sdc_macro_libs,$(2),fakeram_256x128 fakeregfile_128x64) $(ECO_BANK)/mje_bank_$(2).lib
+	@mkdir -p $$(@D)/logs
+	LEVEL=sargasso_mje BUILD_DIR=$(ECO_COUNTERS) BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) LIB_CACHE=$(LIB_CACHE) \
+		SEQ_DIR=$(HANDOFF_SDC_LIBERTY) SDC_FILE=constraints/sargasso_mje.$(1).sdc CORNERS=$(2) THREADS=1 \
+		PIN_FILE=$$(@D)/logs/sargasso_mje.$(1).$(2).pins $(OPENROAD) -exit -no_init -threads 1 \
+		-log $$(@D)/logs/sargasso_mje.$(1).$(2).log scripts/handoff_sdc/resolve_sdc.tcl > /dev/null 2>&1 \
+		|| (tail -20 $$(@D)/logs/sargasso_mje.$(1).$(2).log; exit 1)
+	python3 scripts/handoff_sdc/write_sdc.py --sdc constraints/sargasso_mje.$(1).sdc \
+		--pins $$(@D)/logs/sargasso_mje.$(1).$(2).pins --corner $(2) --output $$@
+endef
+$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call eco_sdc_rule,$(mode),$(corner)))))
+ECO_HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(ECO_HANDOFF_SDC)/sargasso_mje.$(mode).$(corner).sdc))
+
+eco-counters-handoff-sdc: $(ECO_HANDOFF_SDC_FILES)
+
+# Hand-off of the changed top, beside the released bank's, with its checksums. The flat timing and clock
+# reports are those of eco-counters-checks.
+ECO_HANDOFF := $(ECO_COUNTERS)/handoff
+ECO_HANDOFF_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_CHECKS)/flat_timing/$(mode)_$(corner).rpt)) \
+	$(foreach level,$(LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(ECO_CHECKS)/clock_report/$(level)_$(corner).rpt))
+
+eco-counters-handoff: eco-counters $(ECO_HANDOFF_SDC_FILES)
+	@for report in $(ECO_HANDOFF_REPORTS); do \
+		test -f $$report || { echo "$$report is missing: run make eco-counters-checks"; exit 1; }; done
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/sargasso_mje $(ECO_HANDOFF)/flat_timing $(ECO_HANDOFF)/clock_report
+	cp $(ECO_TOP)/final.gds $(ECO_HANDOFF)/sargasso_mje/sargasso_mje.gds
+	cp $(ECO_TOP)/final.v $(ECO_HANDOFF)/sargasso_mje/sargasso_mje.v
+	cp $(ECO_VIEWS) $(ECO_HANDOFF)/sargasso_mje/
+	$(call handoff_spef,$(ECO_SPEF),$(ECO_HANDOFF)/sargasso_mje)
+	cp $(ECO_HANDOFF_SDC_FILES) $(ECO_HANDOFF)/sargasso_mje/
+	cp $(ECO_CHECKS)/flat_timing/*.rpt $(ECO_HANDOFF)/flat_timing/
+	cp $(ECO_CHECKS)/clock_report/*.rpt $(ECO_HANDOFF)/clock_report/
+	cd $(ECO_HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	@echo "ECO_HANDOFF $$(wc -l < $(ECO_HANDOFF)/SHA256SUMS) files in $(ECO_HANDOFF), checksums in SHA256SUMS"
+
+# The ECO's sign-off run and own checks, on the released build that `make signoff` made first.
+signoff-eco-counters:
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) eco-counters
+	signoff run signoff/sargasso_mje_counters.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/sargasso_mje_counters \
+		$(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/sargasso_mje_counters
+	$(MAKE) eco-counters-checks
+	$(MAKE) eco-counters-handoff
+	test "$$(cat $(SIGNOFF_STATUS)/sargasso_mje_counters)" = 0
+
+# the release bars on the ECO, on a build that `make signoff SIGNOFF_FLAGS=--record` has recorded
+.PHONY: release-eco-counters
+
+release-eco-counters:
+	signoff run signoff/sargasso_mje_counters.toml --release -j $(TOP_SIGNOFF_JOBS) \
+		--out $(BUILD_DIR)/signoff/release/sargasso_mje_counters

@@ -201,6 +201,63 @@ foreach corner $corners {
 puts [format "place: %d slew and %d capacitance misses after repair" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
 
+# The changed nets' placement estimate fell short of their routed figures: a load decode net of the
+# counters read 156 ps of slew here and 468 ps once routed (run eco-counters-route-3), and the first
+# round's route stood at -124.3 ps of setup and 103 pins over the slew limit. The whole level is
+# therefore routed globally once, the changed nets are estimated from those routes, and slew and
+# timing are repaired again, as the release's global-route stage does; the other nets keep their
+# extracted parasitics.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $build_dir/reports/eco_congestion_estimate.rpt -verbose
+est::set_parasitics_src global_routing
+set estimated 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      $iterm disconnect
+      $iterm connect $net
+      incr estimated
+    }
+  }
+}
+foreach name $netlist_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]]} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  puts [format "place: %s setup %.1f ps, hold %.1f ps on global routes" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts [format "place: %d slew and %d capacitance misses on global routes (%d pins estimated)" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $estimated]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 5 \
+  -verbose
+legalise
+global_route -end_incremental
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  puts [format "place: %s setup %.1f ps, hold %.1f ps after repair on global routes" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts [format "place: %d slew and %d capacitance misses after repair on global routes" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 # cells the repair added, resized or moved, beside the netlist change
 set repair_added {}
 set resized {}

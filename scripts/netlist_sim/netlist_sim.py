@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts/scan_flush"))
 import liberty_models
 
-BENCH_FILES = ("tb/mje_tb_pkg.sv", "tb/mje_tb.sv")
+BENCH_FILES = ("mje_tb_pkg.sv", "mje_tb.sv")
 MACRO_FILES = ("tb/macros/fakeram_256x64.v", "tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_128x64.v")
 FIGURE = re.compile(r"^FIGURE lookup_cycles (\d+)\s*$", re.M)
 
@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--bank-netlist", required=True, help="netlist of mje_bank")
     parser.add_argument("--work", default=str(ROOT / "build/netsim"), help="build folder")
     parser.add_argument("--test", default="latency", help="bench run (+test=NAME)")
+    parser.add_argument("--bench", default=str(ROOT / "tb"), help="folder of the bench (default tb/)")
     parser.add_argument("--bound", type=int, default=11, help="largest lookup latency in cycles that passes")
     parser.add_argument("--jobs", type=int, default=4, help="Verilator and C++ compile jobs")
     parser.add_argument("--optimize", default="-O0", help="C++ optimisation of the model")
@@ -121,12 +122,14 @@ def main():
 
     top_netlist = Path(args.top_netlist).resolve()
     bank_netlist = Path(args.bank_netlist).resolve()
-    for path in [top_netlist, bank_netlist] + [ROOT / name for name in BENCH_FILES + MACRO_FILES]:
+    bench_files = [Path(args.bench).resolve() / name for name in BENCH_FILES]
+    for path in [top_netlist, bank_netlist] + bench_files + [ROOT / name for name in MACRO_FILES]:
         if not path.is_file():
             fail(f"{path} not found")
     if shutil.which("verilator") is None:
         fail("verilator not found")
     say(f"top netlist {top_netlist}")
+    say(f"bench {Path(args.bench).resolve()}")
     say(f"bank netlist {bank_netlist}")
 
     bank_text = bank_netlist.read_text()
@@ -147,7 +150,7 @@ def main():
     object_dir = work / "obj"
     binary = object_dir / "mje_tb"
     binary.unlink(missing_ok=True)
-    sources = [config, cells, top_copy, bank_netlist] + [ROOT / name for name in MACRO_FILES + BENCH_FILES]
+    sources = [config, cells, top_copy, bank_netlist] + [ROOT / name for name in MACRO_FILES] + bench_files
     command = ["verilator", "--binary", "--top-module", "mje_tb", "--Mdir", str(object_dir), "-o", "mje_tb",
                "--timescale", "1ns/1ps", "-j", str(args.jobs), "--threads", str(args.threads),
                "-MAKEFLAGS", f"OPT_FAST={args.optimize} OPT_SLOW=-O0",
