@@ -22,14 +22,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 committed = "signoff/sargasso_mje_counters.except.toml"
 built = "build/eco_counters/sargasso_mje/reports/frozen_except.toml"
 
-# Cells added by the ECO: the synthesised size of the patch's changed cones times 1.5, for buffers
-# and repair. The cones are the combinational cells of u_apb/u_regs/u_counters in a synthesis of the
-# patched RTL plus the growth of u_apb/u_regs's own cells over the released synthesis. A first
-# synthesis gave (1,784 + 254) x 1.5 = 3,057; the bound is provisional until the ECO's own
-# synthesis is final and the figure is taken again from it.
+# Cells added by the ECO: the synthesised size of the patch's changed logic times 1.5, for buffers and
+# repair. In the ECO's synthesis of the patched RTL (build/eco_counters/sargasso_mje/reports/synth_stat.txt)
+# u_apb/u_regs/u_counters has 2,088 cells, 304 of them flops, which the ECO keeps, so 1,784 combinational
+# cells; u_apb/u_regs's own cells grow from 1,571 in the release's synthesis to 1,825, by 254. The bound
+# is (1,784 + 254) x 1.5 = 3,057.
 [[goal]]
 figure = "cells_added"
-max = 3100
+max = 3057
 
 [[mode]]
 name = "func"
