@@ -36,7 +36,7 @@ ECO_SPEF := $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/sargasso_mje_$(corner).sp
 ECO_VIEWS := $(ECO_TOP)/sargasso_mje.lef $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/sargasso_mje_$(corner).lib)
 ECO_NETLIST_TOOLS := $(ECO_SCRIPTS)/netlist.py $(ECO_SCRIPTS)/compare.py $(ECO_SCRIPTS)/cones.py
 
-.PHONY: eco-counters eco-counters-synth eco-counters-place eco-counters-route eco-counters-report
+.PHONY: eco-counters eco-counters-synth eco-counters-place eco-counters-route eco-counters-report eco-counters-image
 
 $(ECO_TOP)/synth.sum: $(ECO_COUNTERS)/sources.sum $(ECO_COUNTERS)/sources.done flow/lib/synth.tcl flow/lib/clock_gate.v \
 		flow/lib/platform.tcl flow/sargasso_mje/setup.tcl FORCE
@@ -198,11 +198,19 @@ $(ECO_TOP)/reports/after_metrics.txt: $(ECO_TOP)/final.odb $(ECO_SPEF) $(ECO_FLO
 
 # The except list of the sign-off configuration's [frozen] table is written here too, and the committed
 # copy (signoff/sargasso_mje_counters.except.toml) is held equal to it by sign-off's rebuilt check.
-$(ECO_TOP)/reports/eco_figures.txt $(ECO_TOP)/reports/frozen_except.txt $(ECO_TOP)/reports/frozen_except.toml &: \
+$(ECO_TOP)/reports/eco_figures.txt $(ECO_TOP)/reports/frozen_except.txt $(ECO_TOP)/reports/frozen_except.toml \
+		$(ECO_TOP)/reports/eco_changed_cells.txt &: \
 		$(ECO_RELEASE)/final.def $(ECO_TOP)/final.def $(ECO_SCRIPTS)/compare_layouts.py
 	python3 $(ECO_SCRIPTS)/compare_layouts.py --before $(ECO_RELEASE)/final.def --after $(ECO_TOP)/final.def \
 		--figures $(ECO_TOP)/reports/eco_figures.txt --removed $(ECO_TOP)/reports/frozen_except.txt \
-		--except-toml $(ECO_TOP)/reports/frozen_except.toml
+		--except-toml $(ECO_TOP)/reports/frozen_except.toml --changed $(ECO_TOP)/reports/eco_changed_cells.txt
+
+# the layout picture with the added cells in red and the resized or moved ones in black
+runs/eco_counters_route.png: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/eco_figures.txt $(ECO_SCRIPTS)/eco_image.py
+	klayout -b -r $(ECO_SCRIPTS)/eco_image.py -rd gds=$(ECO_TOP)/final.gds -rd changed=$(ECO_TOP)/reports/eco_changed_cells.txt \
+		-rd lefs="$(CELL_LEFS)" -rd out=$@
+
+eco-counters-image: runs/eco_counters_route.png
 
 eco-counters-synth: $(ECO_TOP)/cones.tcl
 eco-counters-place: $(ECO_TOP)/eco_place.odb

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--figures", required=True)
     parser.add_argument("--removed", required=True)
     parser.add_argument("--except-toml", help="the [frozen] except list and reason for sign-off, as TOML")
+    parser.add_argument("--changed", help="cells added, resized or moved: kind, name, master, x, y (DEF units)")
     arguments = parser.parse_args()
 
     before_cells, before_nets = sections(arguments.before)
@@ -91,6 +92,15 @@ def main():
             for name in printed:
                 handle.write(f"  {json.dumps(name)},\n")
             handle.write(f"]\nreason = {json.dumps(reason)}\n")
+    if arguments.changed:
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", open(arguments.after).read(), re.M)
+        with open(arguments.changed, "w") as handle:
+            handle.write(f"units {units.group(1)}\n")
+            for kind, names in (("added", added), ("resized", resized), ("moved", moved)):
+                for name in names:
+                    master, place = logic_after[name]
+                    if place:
+                        handle.write(f"{kind} {name} {master} {place[0]} {place[1]}\n")
     print("\n".join(lines))
 
 
