@@ -125,13 +125,29 @@ $(ECO_ROUND)/sargasso_mje/eco.sum: $(ECO_TOP)/route.odb $(ECO_ROUND_SPEF) $(ECO_
 		flow/sargasso_mje/eco.tcl FORCE
 	$(hash_inputs)
 
+# The cheapest repair is tried first: threshold-voltage swaps on the first round's routed database
+# (flow/eco_counters/vt_swap.tcl), which move no wire. If they meet setup, hold and the electrical limits,
+# their database is the second round's; otherwise the release's ECO and full reroute run on the first
+# round's database as it was routed.
+$(ECO_ROUND)/sargasso_mje/eco.sum: $(ECO_SCRIPTS)/vt_swap.tcl
+
 $(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
+	@mkdir -p $(ECO_ROUND)/sargasso_mje/logs
+	rm -f $(ECO_ROUND)/sargasso_mje/reports/vt_swap_status.txt
+	SOURCE_DB=$(ECO_TOP)/route.odb TARGET_DB=$(ECO_ROUND)/sargasso_mje/swap_first.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics \
+		$(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/vt_swap_first.log $(ECO_SCRIPTS)/vt_swap.tcl
+	if [ "$$(cat $(ECO_ROUND)/sargasso_mje/reports/vt_swap_status.txt)" = met ]; then \
+		echo "eco-counters: threshold-voltage swaps met every limit on the first round's route"; \
+		mv $(ECO_ROUND)/sargasso_mje/swap_first.odb $@; exit 0; fi; \
+	$(MAKE) --no-print-directory $(ECO_ROUND)/sargasso_mje/rerouted.odb && cp $(ECO_ROUND)/sargasso_mje/rerouted.odb $@
+
+$(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 	@mkdir -p $(ECO_ROUND)/sargasso_mje/logs
 	cp $(ECO_TOP)/route.odb $(ECO_ROUND)/sargasso_mje/fill.odb
 	rm -f $(ECO_ROUND)/sargasso_mje/eco_place.odb
-	ECO_OUTPUT=route.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco.log \
+	ECO_OUTPUT=rerouted.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco.log \
 		flow/lib/eco.tcl
-	$(call eco_route,$(ECO_ROUND)/sargasso_mje,ECO_OUTPUT=route.odb ECO_REROUTE_ALL=1 $(ECO_ROUND_RUN),route.odb)
+	$(call eco_route,$(ECO_ROUND)/sargasso_mje,ECO_OUTPUT=rerouted.odb ECO_REROUTE_ALL=1 $(ECO_ROUND_RUN),rerouted.odb)
 
 # A third round on the second's routed database and its extracted parasitics, which changes no wire:
 # drivers of pins over the slew limit and cells on paths that miss setup take the next faster threshold

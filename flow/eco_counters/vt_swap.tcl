@@ -168,6 +168,15 @@ foreach entry $refused {
 }
 close $handle
 puts "vt_swap: [llength $swaps] cells swapped, [llength $refused] refused"
+# Whether the swapped database meets setup, hold and the electrical limits, for the rule that may stop
+# here. Hold must stand at 5 ps or more, since flat timing read paths out of a partition up to 4.5 ps
+# worse than the partition's Liberty view did (flow/sargasso_mje/eco.tcl).
+set clean [expr {[worst_setup] >= 0 && [worst_hold] >= 5 && [sta::max_slew_violation_count] == 0
+  && [sta::max_capacitance_violation_count] == 0}]
+set handle [open $build_dir/reports/vt_swap_status.txt w]
+puts $handle [expr {$clean ? "met" : "missed"}]
+close $handle
+puts "vt_swap: [expr {$clean ? {setup, hold, slew and capacitance met} : {misses left}}]"
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $build_dir/reports/vt_swap_setup.rpt
