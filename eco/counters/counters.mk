@@ -29,8 +29,11 @@ ECO_BANK := $(abspath $(BUILD_DIR)/mje_bank)
 ECO_SDC := $(call sdc_file,sargasso_mje)
 ECO_SCRIPTS := flow/eco_counters
 ECO_FLOW_LIB := $(FLOW_LIB) flow/lib/timing.tcl flow/sargasso_mje/setup.tcl $(ECO_SDC)
-ECO_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_COUNTERS) SDC_FILE=$(ECO_SDC) THREADS=$(TOP_THREADS) \
-	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+# The ECO runs after the release's layout, when most of the machine is free, on 14 threads. Its results
+# are those of this pinned count.
+ECO_THREADS := 14
+ECO_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_COUNTERS) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
+	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 ECO_CORNERS := slow fast typical
 ECO_SPEF := $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/sargasso_mje_$(corner).spef)
 ECO_VIEWS := $(ECO_TOP)/sargasso_mje.lef $(foreach corner,$(ECO_CORNERS),$(ECO_TOP)/sargasso_mje_$(corner).lib)
@@ -112,8 +115,8 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/route.sum
 # with parasitics extracted from it. The placement estimates that the first round repaired on read a
 # load decode net of the counters at 156 ps of slew, which routed at 468 ps (run eco-counters-route-3).
 ECO_ROUND := $(ECO_TOP)/round2
-ECO_ROUND_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_ROUND) SDC_FILE=$(ECO_SDC) THREADS=$(TOP_THREADS) \
-	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+ECO_ROUND_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_ROUND) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
+	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 ECO_ROUND_SPEF := $(ECO_ROUND)/eco_parasitics/SS.spef $(ECO_ROUND)/eco_parasitics/FF.spef
 
 $(ECO_ROUND_SPEF) &: $(ECO_TOP)/route.odb flow/lib/extract.tcl
@@ -154,8 +157,8 @@ $(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 # voltage of the same cell (flow/eco_counters/vt_swap.tcl). The second round's full reroute left 16 pins
 # over the slew limit (run eco-counters-round2), and any repair that adds a cell needs another route.
 ECO_SWAP := $(ECO_TOP)/round3
-ECO_SWAP_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_SWAP) SDC_FILE=$(ECO_SDC) THREADS=$(TOP_THREADS) \
-	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+ECO_SWAP_RUN = LEVEL=sargasso_mje BUILD_DIR=$(ECO_SWAP) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
+	BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 ECO_SWAP_SPEF := $(ECO_SWAP)/eco_parasitics/SS.spef $(ECO_SWAP)/eco_parasitics/FF.spef
 
 $(ECO_SWAP_SPEF) &: $(ECO_ROUND)/sargasso_mje/route.odb flow/lib/extract.tcl
