@@ -201,133 +201,6 @@ foreach corner $corners {
 puts [format "place: %d slew and %d capacitance misses after repair" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
 
-# New wiring for every net with a changed pin, and within eco_neighbour_um of a changed cell for the
-# nets of the neighbours too: a new cell beside an old pin can leave that pin without an access point
-# (DRT-1231) while the pin's old wire stands.
-set eco_neighbour_um 1.0
-proc add_inst_nets {inst} {
-  upvar changed_nets changed_nets
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-# the nets to route again, their wires taken up; returns them as a dict of name and net
-proc take_up_changed_nets {} {
-  global netlist_nets block before dbu eco_neighbour_um build_dir
-  set changed_nets [dict create]
-  foreach name $netlist_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set changed_nets $name $net
-    }
-  }
-  set bin [expr {10 * $dbu}]
-  set neighbour_dbu [expr {round($eco_neighbour_um * $dbu)}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    add_inst_nets $inst
-    set box [$inst getBBox]
-    set grown [list [expr {[$box xMin] - $neighbour_dbu}] [expr {[$box yMin] - $neighbour_dbu}] \
-      [expr {[$box xMax] + $neighbour_dbu}] [expr {[$box yMax] + $neighbour_dbu}]]
-    lassign $grown x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend bins "$bx $by" $grown
-      }
-    }
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$near} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin && !$near} {incr by} {
-        if {![dict exists $bins "$bx $by"]} {
-          continue
-        }
-        foreach other [dict get $bins "$bx $by"] {
-          lassign $other a0 b0 a1 b1
-          if {[$box xMin] <= $a1 && [$box xMax] >= $a0 && [$box yMin] <= $b1 && [$box yMax] >= $b0} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near && [[$inst getMaster] getType] eq "CORE"} {
-      add_inst_nets $inst
-      incr neighbours
-    }
-  }
-  puts "place: $neighbours cells within $eco_neighbour_um um of a changed cell"
-  puts "place: [dict size $changed_nets] nets to route again"
-  set handle [open $build_dir/eco_place_nets.txt w]
-  dict for {name net} $changed_nets {
-    puts $handle $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  close $handle
-  return $changed_nets
-}
-set changed_nets [take_up_changed_nets]
-
-# Global routing of the whole level again, with the release's settings (flow/lib/global_route.tcl). The
-# incremental route of the changed nets on the released guides had not ended after 55 minutes, still
-# ripping up nets around the new cells (run eco-counters-place-1).
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_report_file $build_dir/reports/eco_congestion_first.rpt -verbose
-
-# The changed nets' placement estimate fell short of their routed figures: a load decode net of the
-# counters read 156 ps of slew here and 468 ps once routed (run eco-counters-route-3), and the first
-# round's route stood at -124.3 ps of setup and 103 pins over the slew limit. The changed nets, whose
-# wires are taken up and which the global route above has routed, are therefore estimated from those
-# routes, and slew and timing are repaired again, as the release's global-route stage does; the other
-# nets keep their extracted parasitics. The global route only routes nets without wires, so a net
-# estimated before its wire was taken up read no wire at all (hold at -41.5 ps at SS).
-est::set_parasitics_src global_routing
-dict for {name net} $changed_nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne "" && [$net getSigType] ne "CLOCK"} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  puts [format "place: %s setup %.1f ps, hold %.1f ps on global routes" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-puts [format "place: %d slew and %d capacitance misses on global routes" [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count]]
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 5 \
-  -verbose
-legalise
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  puts [format "place: %s setup %.1f ps, hold %.1f ps after repair on global routes" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-puts [format "place: %d slew and %d capacitance misses after repair on global routes" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-
-# the nets of the cells that this repair added or moved join the others, and all are routed again
-set changed_nets [take_up_changed_nets]
-global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
-
 # cells the repair added, resized or moved, beside the netlist change
 set repair_added {}
 set resized {}
@@ -355,6 +228,89 @@ foreach {file entries} [list repair_added $repair_added resized $resized moved $
   }
   close $handle
 }
+
+# New wiring for every net with a changed pin, and within eco_neighbour_um of a changed cell for the
+# nets of the neighbours too: a new cell beside an old pin can leave that pin without an access point
+# (DRT-1231) while the pin's old wire stands.
+set eco_neighbour_um 1.0
+set changed_nets [dict create]
+foreach name $netlist_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
+proc add_inst_nets {inst} {
+  upvar changed_nets changed_nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+set bin [expr {10 * $dbu}]
+set neighbour_dbu [expr {round($eco_neighbour_um * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  add_inst_nets $inst
+  set box [$inst getBBox]
+  set grown [list [expr {[$box xMin] - $neighbour_dbu}] [expr {[$box yMin] - $neighbour_dbu}] \
+    [expr {[$box xMax] + $neighbour_dbu}] [expr {[$box yMax] + $neighbour_dbu}]]
+  lassign $grown x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins "$bx $by" $grown
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$near} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin && !$near} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        lassign $other a0 b0 a1 b1
+        if {[$box xMin] <= $a1 && [$box xMax] >= $a0 && [$box yMin] <= $b1 && [$box yMax] >= $b0} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {$near && [[$inst getMaster] getType] eq "CORE"} {
+    add_inst_nets $inst
+    incr neighbours
+  }
+}
+puts "place: $neighbours cells within $eco_neighbour_um um of a changed cell"
+puts "place: [dict size $changed_nets] nets to route again"
+set handle [open $build_dir/eco_place_nets.txt w]
+dict for {name net} $changed_nets {
+  puts $handle $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $handle
+
+# Global routing of the whole level again, with the release's settings (flow/lib/global_route.tcl). The
+# incremental route of the changed nets on the released guides had not ended after 55 minutes, still
+# ripping up nets around the new cells (run eco-counters-place-1).
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
 
 # every net to be routed has its guides
 set unguided {}
