@@ -1,6 +1,34 @@
 Build from a clean checkout
 ===========================
 
+Run clean-5 is one ``make -j 3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 3415895 on a
+new machine, beside the locked limits, with ``build/`` linked to an empty folder under ``/var/cache``.
+The release's design, constraints, flow stages and sign-off configuration are those of release 1.0.2.
+During the run the clone was fast-forwarded to the commits that followed (5b69404 and before), which
+change the release 1.1 ECO's rules and scripts, the configuration of the ECO's sign-off, and add
+variables to the own checks' rules whose defaults give the same commands; the running make kept the
+recipe of ``signoff`` that it had read, so it did not run the ECO. From 01:41 the release 1.1 ECO
+ran beside it (``make eco-counters``), and the release's remaining runs were given a lower priority
+(``renice 10``). It took 173 minutes and ended without an error. Both sign-off runs passed with the
+lock judged (so-bank-7, so-top-12)::
+
+    SIGNOFF PASS mje_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sargasso_mje: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every own check passed: four-state check on the RTL and both netlists, scan flush, flat timing in both
+modes at SS and FF, clock report, lookup bound on the netlists, stream repeat, the ECO parasitics probe,
+the SLVT share placed and final (bank 0.03%, top 0.08%, whole design 0.05%, as clean-4), and the
+hand-off SDC check::
+
+    HANDOFF equal to the release list runs/handoff/SHA256SUMS: 38 files
+    HANDOFF_SDC PASS
+
+The released top's ``final.odb`` has the MD5 that the release 1.1 record names (f3caacdb…). Recording
+left ``runs/signoff.csv`` unchanged.
+
+Run clean-4
+-----------
+
 Run clean-4 is one ``make -j 2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit b73fafc
 (release 1.0.2), in a folder beside the locked limits, so that sign-off compares the lock, with
 ``build/`` linked to an empty folder under ``/var/cache``. Its design, constraints, flow stages and

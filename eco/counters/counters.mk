@@ -144,13 +144,36 @@ $(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 		mv $(ECO_ROUND)/sargasso_mje/swap_first.odb $@; exit 0; fi; \
 	$(MAKE) --no-print-directory $(ECO_ROUND)/sargasso_mje/rerouted.odb && cp $(ECO_ROUND)/sargasso_mje/rerouted.odb $@
 
-$(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
+# The release's repair, then its wiring kept but for the changed nets (flow/eco_counters/route_retry.tcl):
+# on each stop at DRT-1231 the cell of the pin that the log names has its wires taken up too, and after
+# ECO_ROUTE_TRIES stops the release's reroute of every signal wire on the kept guides runs. The first
+# round's full reroute took 15 passes (run eco-counters-route-3), and the release's second round 22.
+ECO_ROUTE_TRIES ?= 3
+ECO_TAKE_UP := $(ECO_ROUND)/sargasso_mje/take_up.txt
+
+$(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum $(ECO_SCRIPTS)/route_retry.tcl
 	@mkdir -p $(ECO_ROUND)/sargasso_mje/logs
 	cp $(ECO_TOP)/route.odb $(ECO_ROUND)/sargasso_mje/fill.odb
-	rm -f $(ECO_ROUND)/sargasso_mje/eco_place.odb
+	rm -f $(ECO_ROUND)/sargasso_mje/eco_place.odb $(ECO_TAKE_UP) $(ECO_ROUND)/sargasso_mje/logs/route_retry_*.log
 	ECO_OUTPUT=rerouted.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco.log \
 		flow/lib/eco.tcl
-	$(call eco_route,$(ECO_ROUND)/sargasso_mje,ECO_OUTPUT=rerouted.odb ECO_REROUTE_ALL=1 $(ECO_ROUND_RUN),rerouted.odb)
+	if [ -f $(ECO_ROUND)/sargasso_mje/eco_place.odb ]; then \
+		status=3; try=0; \
+		while [ $$status -eq 3 ] && [ $$try -lt $(ECO_ROUTE_TRIES) ]; do \
+			try=$$((try + 1)); log=$(ECO_ROUND)/sargasso_mje/logs/route_retry_$$try.log; \
+			ECO_OUTPUT=rerouted.odb ECO_TAKE_UP=$(ECO_TAKE_UP) $(ECO_ROUND_RUN) -log $$log $(ECO_SCRIPTS)/route_retry.tcl; \
+			status=$$?; \
+			if [ $$status -eq 3 ]; then \
+				grep -o 'DRT-1231\] Pin [^ ]* does not' $$log | sed 's/.*Pin //; s/ does not//' | grep / \
+					| sed 's|/[^/]*$$||' >> $(ECO_TAKE_UP); \
+				echo "eco-counters: route stopped on DRT-1231 (try $$try), cells to take up: $$(sort -u $(ECO_TAKE_UP) | wc -l)"; fi; \
+		done; \
+		if [ $$status -eq 3 ]; then \
+			ECO_REROUTE_ALL=1 ECO_OUTPUT=rerouted.odb $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco_reroute.log \
+				flow/lib/eco_route.tcl || exit 1; \
+		elif [ $$status -ne 0 ]; then exit $$status; fi; \
+	fi
+	test -f $@
 
 # A third round on the second's routed database and its extracted parasitics, which changes no wire:
 # drivers of pins over the slew limit and cells on paths that miss setup take the next faster threshold
