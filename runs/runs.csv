@@ -138,3 +138,7 @@ eco-fn-1,sargasso_mje,function,,,,,,,,"signoff run signoff/sargasso_mje_counters
 ci-4,both,ci,,,,,,,,".ci/run in a fresh clone of 3b63b2b with HOME an empty folder, the patched top's function groups in place of the released top's: PASS in 3165 s, beside clean-4 and a layout ECO on the same machine (the patched top's mutants ended at 3099 s)"
 rel-bank-3,mje_bank,release,,,,,,,,"clean-4: signoff run signoff/mje_bank.toml --release -j 6, beside rel-top-3: SIGNOFF PASS (29 passed), nothing open"
 rel-top-3,sargasso_mje,release,,,,,,,,"clean-4: signoff run signoff/sargasso_mje.toml --release -j 8, beside rel-bank-3: SIGNOFF PASS (30 passed), nothing open"
+clean-5,both,clean,,,,,,,,"make -j 3 signoff SIGNOFF_FLAGS=--record in a fresh clone of 3415895 on a new machine beside the locked limits, build/ linked to an empty folder (fast-forwarded during the run to commits that change only the 1.1 ECO's rules and scripts and add check variables with the same defaults): 173 min beside the 1.1 ECO, exit 0; both levels SIGNOFF PASS with the lock judged, every own check passes, hand-off equal to runs/handoff/SHA256SUMS (38 files), runs/signoff.csv unchanged"
+so-bank-7,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,"clean-5: whole sign-off run --record: SIGNOFF PASS (28 passed, lock judged: pass); runs/signoff.csv unchanged"
+so-top-12,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,"clean-5: whole sign-off run --record: SIGNOFF PASS (29 passed, lock judged: pass); runs/signoff.csv unchanged"
+handoff-4,both,handoff,,,,,,,,"clean-5: make handoff: 38 files, HANDOFF equal to the release list runs/handoff/SHA256SUMS; make handoff-sdc-check: HANDOFF_SDC PASS"
