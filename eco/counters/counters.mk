@@ -146,7 +146,8 @@ $(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 
 # The release's repair, then its wiring kept but for the changed nets (flow/eco_counters/route_retry.tcl):
 # on each stop at DRT-1231 the cell of the pin that the log names has its wires taken up too, and after
-# ECO_ROUTE_TRIES stops the release's reroute of every signal wire on the kept guides runs. The first
+# ECO_ROUTE_TRIES stops, or with markers left after its passes (status 4), the release's reroute of every
+# signal wire on the kept guides runs. The first
 # round's full reroute took 15 passes (run eco-counters-route-3), and the release's second round 22.
 ECO_ROUTE_TRIES ?= 3
 ECO_TAKE_UP := $(ECO_ROUND)/sargasso_mje/take_up.txt
@@ -168,7 +169,7 @@ $(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum $(ECO_
 					| sed 's|/[^/]*$$||' >> $(ECO_TAKE_UP); \
 				echo "eco-counters: route stopped on DRT-1231 (try $$try), cells to take up: $$(sort -u $(ECO_TAKE_UP) | wc -l)"; fi; \
 		done; \
-		if [ $$status -eq 3 ]; then \
+		if [ $$status -eq 3 ] || [ $$status -eq 4 ]; then \
 			ECO_REROUTE_ALL=1 ECO_OUTPUT=rerouted.odb $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco_reroute.log \
 				flow/lib/eco_route.tcl || exit 1; \
 		elif [ $$status -ne 0 ]; then exit $$status; fi; \

@@ -4,7 +4,7 @@
 # touched. This session then exits with status 3, the Makefile adds the pin's cell, as the log names it,
 # to ECO_TAKE_UP (a file of cell names), and the next session takes up every signal wire on those cells
 # too and routes again, as the sign-off help's section on ECOs describes. The Makefile falls back to the
-# release's full reroute after a few stops.
+# release's full reroute after a few stops, or when markers are left after the passes.
 source flow/lib/common.tcl
 
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final.odb"}]
@@ -41,13 +41,25 @@ foreach name $cells {
 }
 puts "route_retry: [llength $cells] cells from earlier stops, $taken more wires taken up"
 
-set route_options [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# At most 30 passes: the release's full reroute of the second round was clean after 22 (run
+# eco-counters-round2), and this route on the kept wiring stood at 85 markers after its tenth and
+# eleventh passes (run eco-counters-make-1). Markers left after the passes exit with status 4, and the
+# Makefile then runs the full reroute.
+set route_options [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1]
+file delete -force $build_dir/reports/eco_drc.rpt
 if {[catch {detailed_route {*}$route_options} message]} {
   if {[string match "*DRT-1231*" $message]} {
     puts "route_retry: $message"
     exit 3
   }
   error $message
+}
+set handle [open $build_dir/reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $handle]]
+close $handle
+if {$markers > 0 || [file size $build_dir/reports/eco_drc.rpt] > 0} {
+  puts "route_retry: $markers markers left after the router's passes"
+  exit 4
 }
 
 # antennas, then the router again on the nets that took a diode, as in the main route
