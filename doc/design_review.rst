@@ -377,7 +377,16 @@ before it was built.
        DRT-1231 stops it. Sizing of unchanged drivers is allowed and counted.
        ``nets_rerouted`` is reported, ``cells_added`` is bounded.
      - ``make eco-counters``, its sign-off run
-     - See ``runs/eco_counters.rst``.
+     - Open. The held route was tried (eco-counters-route-1): no DRT-1231,
+       but 2,942 markers after four passes where the full route ends clean,
+       so ``make eco-counters`` now routes the first round in full and tries
+       the held route only with ``ECO_HELD_ROUTE=1``, which departs from the
+       fix text. The second round routes the release's repair on the kept
+       wiring, takes up the wires of a pin's cell on each DRT-1231 (one stop
+       in eco-counters-make-1), and falls back to the full reroute; a third
+       round swaps threshold voltage, moving no wire. ``cells_added`` is
+       bounded at 3,057. No final database and no sign-off run yet
+       (``runs/eco_counters.rst``).
    * - E-2
      - A configuration with the released design file runs the RTL checks on
        ``rtl/``, where ``UPDATES`` at all ones plus 1 gives 0 while the

@@ -4,7 +4,7 @@ Build from a clean checkout
 Run clean-5 is one ``make -j 3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 3415895 on a
 new machine, beside the locked limits, with ``build/`` linked to an empty folder under ``/var/cache``.
 The release's design, constraints, flow stages and sign-off configuration are those of release 1.0.2.
-During the run the clone was fast-forwarded to the commits that followed (5b69404 and before), which
+During the run the clone was fast-forwarded to the commits that followed, up to 45f14b2, which
 change the release 1.1 ECO's rules and scripts, the configuration of the ECO's sign-off, and add
 variables to the own checks' rules whose defaults give the same commands; the running make kept the
 recipe of ``signoff`` that it had read, so it did not run the ECO. From 01:41 the release 1.1 ECO

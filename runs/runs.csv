@@ -138,7 +138,10 @@ eco-fn-1,sargasso_mje,function,,,,,,,,"signoff run signoff/sargasso_mje_counters
 ci-4,both,ci,,,,,,,,".ci/run in a fresh clone of 3b63b2b with HOME an empty folder, the patched top's function groups in place of the released top's: PASS in 3165 s, beside clean-4 and a layout ECO on the same machine (the patched top's mutants ended at 3099 s)"
 rel-bank-3,mje_bank,release,,,,,,,,"clean-4: signoff run signoff/mje_bank.toml --release -j 6, beside rel-top-3: SIGNOFF PASS (29 passed), nothing open"
 rel-top-3,sargasso_mje,release,,,,,,,,"clean-4: signoff run signoff/sargasso_mje.toml --release -j 8, beside rel-bank-3: SIGNOFF PASS (30 passed), nothing open"
-clean-5,both,clean,,,,,,,,"make -j 3 signoff SIGNOFF_FLAGS=--record in a fresh clone of 3415895 on a new machine beside the locked limits, build/ linked to an empty folder (fast-forwarded during the run to commits that change only the 1.1 ECO's rules and scripts and add check variables with the same defaults): 173 min beside the 1.1 ECO, exit 0; both levels SIGNOFF PASS with the lock judged, every own check passes, hand-off equal to runs/handoff/SHA256SUMS (38 files), runs/signoff.csv unchanged"
+clean-5,both,clean,,,,,,,,"make -j 3 signoff SIGNOFF_FLAGS=--record in a fresh clone of 3415895 on a new machine beside the locked limits, build/ linked to an empty folder (fast-forwarded during the run up to 45f14b2, commits that change only the 1.1 ECO's rules and scripts and add check variables with the same defaults): 173 min beside the 1.1 ECO, exit 0; both levels SIGNOFF PASS with the lock judged, every own check passes, hand-off equal to runs/handoff/SHA256SUMS (38 files), runs/signoff.csv unchanged"
 so-bank-7,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,"clean-5: whole sign-off run --record: SIGNOFF PASS (28 passed, lock judged: pass); runs/signoff.csv unchanged"
 so-top-12,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,"clean-5: whole sign-off run --record: SIGNOFF PASS (29 passed, lock judged: pass); runs/signoff.csv unchanged"
 handoff-4,both,handoff,,,,,,,,"clean-5: make handoff: 38 files, HANDOFF equal to the release list runs/handoff/SHA256SUMS; make handoff-sdc-check: HANDOFF_SDC PASS"
+eco-counters-place-5,sargasso_mje,eco,,,,,,,,"release 1.1 place stage with a repair on global-route parasitics (commits f5ca846, 424edbc): the global route routed only the 2028 nets without wires and read hold -41.5 ps at SS; with the wires taken up first it read -56.8 ps at SS (placement +25.0 ps) and repair_design stopped on EST-0104; put back (45f14b2)"
+eco-counters-make-1,sargasso_mje,eco,-0.1243,,-0.0302,,,,,"clean-5 clone, make eco-counters on 14 threads from 02:03: synthesis, 291 registers matched, 1933 cones cells in, 950 out, 14345 points equal; place as eco-counters-place-3 (95 repair cells, 4 resized); full reroute clean after 15 passes in 75 min; first route -124.3 ps setup, -30.2 ps hold, 103 slew misses; vt swaps alone +26.2 ps setup, 30 slew misses, hold -30.2 ps; release ECO 51 slew buffers, 16 hold buffers, 456 nets; route on kept wiring stopped once on DRT-1231 (counter_hits[26] SE), second try at 85 markers after ten passes when the session ended; not finished"
+xcheck-eco-1,sargasso_mje,checks,,,,,,,,"clean-5 clone: make xcheck XCHECK_RTL=build/eco_counters/rtl (the patched RTL): XCHECK PASS"

@@ -10,15 +10,17 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 ![Top level after routing](runs/sargasso_mje_route.png)
 
 **State: release 1.0.2 is signed off at both levels from one uninterrupted clean build (SIGNOFF
-PASS), in a clone where sign-off compares the lock.** One `make -j 2 signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit b73fafc (run clean-4, 143 minutes, no second pass) rebuilt
-both levels from RTL to GDS. Both whole `signoff run`s pass with the lock judged (so-bank-6, 28
-checks; so-top-11, 29 checks), every own check on the final netlists passes, the hand-off
-equals the committed checksum list, and both levels' release bars pass on that build (rel-bank-3,
-rel-top-3). Release 1.1, the first change after release (saturating, loadable statistics counters
-and `ID` 0x4D4A4502, as an ECO on the released top), is not yet signed off: its function checks
-pass (eco-fn-1), and its layout stage is open (see "Release 1.1"). The RTL of release 1.0.x is
-frozen at `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
+PASS), in a clone where sign-off compares the lock, and a second clean build on a new machine gives
+it again.** One `make -j 2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit b73fafc (run
+clean-4, 143 minutes, no second pass) rebuilt both levels from RTL to GDS. Both whole `signoff run`s
+pass with the lock judged (so-bank-6, 28 checks; so-top-11, 29 checks), every own check on the final
+netlists passes, the hand-off equals the committed checksum list, and both levels' release bars pass
+on that build (rel-bank-3, rel-top-3). Clean-5 (`make -j 3 signoff SIGNOFF_FLAGS=--record` from a
+fresh clone of commit 3415895 on a new machine, 173 minutes) gives both SIGNOFF PASS again (so-bank-7,
+so-top-12), every own check, and the same hand-off checksums. Release 1.1, the first change after
+release (saturating, loadable statistics counters and `ID` 0x4D4A4502, as an ECO on the released top),
+is not yet signed off: its function checks pass (eco-fn-1), and its layout ECO had reached the second round's routing when the last session ended, with no final database, sign-off run, own checks or hand-off yet (see "Release 1.1"). The RTL of release 1.0.x is frozen at
+`MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
 
@@ -30,7 +32,8 @@ Tags do not travel with the repository, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 6bf60aa | first signed-off release | clean build clean-2; sign-off so-bank-4, so-top-9; release rel-bank-1, rel-top-1 |
 | 1.0.1 | c88eabc | integration notes from the signed-off build, run records, test script with both levels side by side, SPEF copies in the hand-off without their date; RTL, bench, constraints, flow stages and sign-off configuration as 1.0 | clean build clean-3; sign-off so-bank-5, so-top-10; release rel-bank-2, rel-top-2 |
-| 1.0.2 | b73fafc | SLVT share judged on the final netlists (`make slvt-final`); hand-off SDCs resolved by corner, which source nothing, with their check in plain OpenSTA (`make handoff-sdc-check`); the hand-off's checksums committed (`runs/handoff/SHA256SUMS`) and compared by `make handoff`; the model-checking record (`make model`, `make model-faults`); RTL, bench, constraints, flow stages and sign-off configuration as 1.0 | clean build clean-4, lock compared; sign-off so-bank-6, so-top-11; release rel-bank-3, rel-top-3 |
+| 1.0.2 | b73fafc | SLVT share judged on the final netlists (`make slvt-final`); hand-off SDCs resolved by corner, which source nothing, with their check in plain OpenSTA (`make handoff-sdc-check`); the hand-off's checksums committed (`runs/handoff/SHA256SUMS`) and compared by `make handoff`; the model-checking record (`make model`, `make model-faults`); RTL, bench, constraints, flow stages and sign-off configuration as 1.0 | clean build clean-4, lock compared; sign-off so-bank-6, so-top-11; release rel-bank-3, rel-top-3; again in clean-5 (so-bank-7, so-top-12, hand-off equal to the list) |
+| 1.1 | not yet | saturating, loadable statistics counters and `ID` 0x4D4A4502, as an ECO on the released top (see "Release 1.1") | function checks eco-fn-1; layout open |
 
 Release 1.0.2's build command was `make -j 2 signoff SIGNOFF_FLAGS=--record` in a fresh clone with
 `build/` linked to an empty folder under `/var/cache`, followed by the two release runs of `make release`, side by side
@@ -52,20 +55,42 @@ design file (`eco/counters/design.json`) and sign-off configuration
 `[frozen]` table on the released final database. The review of the change is in
 `doc/design_review.rst` (E-1 to E-5).
 
+The layout change is `make eco-counters` on the released top's final database (`runs/eco_counters.rst`):
+the patched RTL is synthesised, the 291 changed registers (288 counter bits, two ID bits and the
+error flag) are matched by name and type, their fan-in cones are copied into the database and proved
+equal to the new synthesis, the new cells are placed with every other cell locked, and the level is
+routed and repaired in three rounds (full reroute; the release's repair routed on the kept wiring;
+threshold-voltage swaps that move no wire). `make signoff` runs it after the release's levels, then
+the ECO's `signoff run`, its own checks (`make eco-counters-checks`) and its hand-off
+(`make eco-counters-handoff`, with SHA256SUMS); `make release-eco-counters` runs its release bars.
+
+Figures of 1.1 are from run eco-counters-make-1 and the runs after it in the clean-5 build (the
+ECO's timing script on its database and parasitics, and its sign-off run so-eco-1); 1.0.x's are
+those of the targets table below.
+
 | item | 1.0.x | 1.1 | run |
 |---|---|---|---|
 | function groups (lock, design, bench, coverage, mutants) | PASS | PASS, 12 bench runs with `+test=counters` | so-top-11; eco-fn-1 |
 | coverage, lines and branches | 99.25%, 99.11% | 99.26%, 99.15% | so-top-11; eco-fn-1 |
 | mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (the same two survivors, outside the register block) | so-top-11; eco-fn-1 |
-| layout ECO on the released top | | not finished: 291 changed registers matched by name and type, their cones copied into the released database (1,933 cells added, 950 removed) and proved equal to the patched synthesis at 14,345 points; placed with every other cell locked, +21.0 ps setup at SS and +10.0 ps hold at FF after repair; routing open | `runs/eco_counters.rst` |
-| whole sign-off run | PASS | not run | |
+| whole sign-off run | PASS (so-top-11, so-top-12) | not run: no final database yet | |
+| changed registers matched by name and type | | 291 of 291 (288 counter bits, `response_data[0:1]`, `response_error`) | eco-counters-make-1 |
+| netlist change proved against the patched synthesis | | 14,345 points equal, 0 differ | eco-counters-make-1 |
+| cells added by the cones, removed | | 1,933 and 950; placement repair 95 more, 4 resized | eco-counters-make-1 |
+| `cells_added` goal | | at most 3,057 (from the ECO's synthesis); not yet measured | |
+| first route (full reroute), markers and time | | clean after 15 passes, 75 minutes | eco-counters-make-1 |
+| setup at SS, hold at FF, pins over the slew limit after the first route | +18.5 ps, +6.8 ps, 0 (worst 297.2 ps) | -124.3 ps, -30.2 ps, 103 | so-top-11; eco-counters-make-1 |
+| second round | | release ECO: 51 slew buffers, 16 hold buffers, 7 drivers resized, 456 nets; route on the kept wiring at 85 markers after ten passes, not finished | eco-counters-make-1 |
+| final setup, hold, slew, IR, cells resized and moved, nets rerouted | see the targets table | not measured | |
+| own checks on the ECO netlist (flat timing, scan flush, four-state, lookup bound, SLVT) | PASS (clean-4, clean-5) | four-state check on the patched RTL PASS; the rest not run | xcheck-eco-1 |
+| hand-off with checksums | 38 files equal to `runs/handoff/SHA256SUMS` (clean-4, clean-5) | not made | |
 
 ## Targets and results
 
 The figures are those of release 1.0.x. They were first measured in run clean-2
 (`runs/clean_build.rst`), whose run names the table gives, and the uninterrupted clean builds
-clean-3 (commit 51b6d8b) and clean-4 (commit b73fafc, release 1.0.2) give every one of them again
-(so-bank-5 and -6, so-top-10 and -11, and the own checks after them). Run names are as in
+clean-3 (commit 51b6d8b), clean-4 (commit b73fafc, release 1.0.2) and clean-5 (commit 3415895) give
+every one of them again (so-bank-5 to -7, so-top-10 to -12, and the own checks after them). Run names are as in
 `runs/runs.csv`; the sign-off figures are those of `runs/signoff.csv`.
 
 | target (specification) | measured | run |
@@ -99,20 +124,37 @@ Closed:
 - constraints for `func` and `shift` at both levels, the flow from synthesis to GDS and the
   hand-off views (`make handoff`, with SHA256SUMS compared with the release's list, and SDCs
   resolved by corner, checked in plain OpenSTA against sign-off; `runs/handoff_sdc.rst`);
-- both levels of release 1.0.x from a clean build: the bank's sign-off PASS (so-bank-4, -5 and -6)
-  and release PASS (rel-bank-1 to -3), the top's sign-off PASS (so-top-9, -10 and -11) and release
-  PASS (rel-top-1 to -3), the lock judged in clean-4;
-- the project's own checks on the final netlists (clean-2 to clean-4): four-state reset check (RTL
+- both levels of release 1.0.x from a clean build: the bank's sign-off PASS (so-bank-4 to -7)
+  and release PASS (rel-bank-1 to -3), the top's sign-off PASS (so-top-9 to -12) and release
+  PASS (rel-top-1 to -3), the lock judged in clean-4 and clean-5;
+- the project's own checks on the final netlists (clean-2 to clean-5): four-state reset check (RTL
   and both netlists), scan flush, flat timing in every mode at SS and FF with every path judged,
   clock report, lookup bound, utilisation, SLVT share placed and final, channels and pin edges,
   stream repeat, the ECO parasitics probe and the hand-off SDC check;
 - release 1.1's function side: patches, design file, sign-off configuration, and its function
   groups at PASS (eco-fn-1).
 
-Open: release 1.1's layout ECO and its whole sign-off run (`runs/eco_counters.rst` says where the ECO
-stands). Nothing is in `signoff/pending`, which is empty. By class: timing, electrical, IR, DRC, LVS,
-clocks and function have no open item. DRC ran on the 125 of the die's 624 windows that sign-off
-drew (its default seed) and found no judged marker; sign-off has no antenna rules for the kit.
+Open:
+
+- release 1.1's layout: `make eco-counters` has not yet run to its end. In eco-counters-make-1 the
+  first route was clean and the second round's route on the kept wiring stood at 85 markers after ten
+  passes when the session ended; the rule now stops that route after 30 passes or with markers left
+  and runs the full reroute (commit 6e09f53), which is untried in make. The third round
+  (threshold-voltage swaps on the routed database) has not run on a second-round route.
+- release 1.1's whole sign-off run, the `[frozen]` except list (committed as an empty placeholder;
+  the rebuilt check fails until the report stage's list is committed), the measured `cells_added`,
+  the own checks on the ECO netlist, its hand-off and checksums, and the layout picture with the new
+  cells marked (`make eco-counters-image`). `make signoff` now ends with `signoff-eco-counters`, so a
+  clean `make signoff` fails until these pass; none has run end to end.
+- E-1 as filed asks for the held route first: it was tried (eco-counters-route-1, 2,942 markers after
+  four passes) and is now run only with `ECO_HELD_ROUTE=1`; the first round goes straight to the full
+  reroute. This departs from the fix text of E-1 in the review table, and no second review of the
+  change was held.
+- CI with the patched top on an idle machine has not been timed (ci-4 took 3,165 s beside other runs).
+
+Nothing is in `signoff/pending`, which is empty. For release 1.0.x, by class: timing, electrical, IR,
+DRC, LVS, clocks and function have no open item. DRC ran on the 125 of the die's 624 windows that
+sign-off drew (its default seed) and found no judged marker; sign-off has no antenna rules for the kit.
 
 Known weaknesses, not failing: flat timing reads hold inside a partition copy at +3.8 ps at FF
 (`u_bank0/b_set[2]` into its GC queue), 1.1 ps under the bank's own +4.9 ps; the FF timing view of
@@ -166,11 +208,16 @@ SLVT share, floorplan targets), `make model` and `make model-faults` (Murphi mod
 fault copies), and the project's own checks on the
 final netlists: `make xcheck`, `make scan-flush`, `make flat-timing`, `make clock-report`,
 `make netlist-latency`, `make stream-repeat`, `make eco-probe`, `make slvt-final`,
-`make handoff-sdc-check`. `make handoff` collects both levels' views (GDS, LEF, Liberty, netlist,
+`make handoff-sdc-check`. Release 1.1: `make eco-counters-sources` (patched copies),
+`make eco-counters` (the layout ECO on the released top), `make eco-counters-checks` (the own checks on
+its netlist), `make eco-counters-handoff`, `make eco-counters-image`, `make signoff-eco-counters` (all
+of these and the ECO's sign-off run) and `make release-eco-counters`. `make handoff` collects both levels' views (GDS, LEF, Liberty, netlist,
 SPEF, SDCs resolved by corner), the flat timing and clock reports and their checksums under
 `build/handoff/`, and compares the checksums with `runs/handoff/SHA256SUMS`. `make signoff` builds every level, runs the sign-off command on
-each (the bank's beside the top's layout) and then the project's own checks and the hand-off; on
-this machine (15 cores) that took 120 minutes (clean-3) and 143 minutes beside other runs (clean-4). `make signoff SIGNOFF_FLAGS=--record`
+each (the bank's beside the top's layout) and then the project's own checks and the hand-off of
+release 1.0.x, and then release 1.1's ECO with its sign-off run, own checks and hand-off; the
+release 1.0.x part took 120 minutes (clean-3), 143 minutes beside other runs (clean-4) and 173 minutes
+on a new machine beside the ECO (clean-5, before the ECO was part of the target). `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`, and `make release` then runs the release bars at both levels. `make
 excerpts` writes the worst paths of both levels and of flat timing to `runs/excerpts/`.
 `build/` is best a link to a folder outside the checkout.
