@@ -385,8 +385,9 @@ before it was built.
        wiring, takes up the wires of a pin's cell on each DRT-1231 (one stop
        in eco-counters-make-1), and falls back to the full reroute; a third
        round swaps threshold voltage, moving no wire. ``cells_added`` is
-       bounded at 3,057. No final database and no sign-off run yet
-       (``runs/eco_counters.rst``).
+       bounded at 3,057 (2,237 used). Five pins stay over the slew limit, so
+       the ECO's sign-off run fails on ``electrical`` (so-eco-1,
+       ``runs/eco_counters.rst``).
    * - E-2
      - A configuration with the released design file runs the RTL checks on
        ``rtl/``, where ``UPDATES`` at all ones plus 1 gives 0 while the

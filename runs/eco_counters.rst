@@ -13,8 +13,8 @@ Run eco-counters-make-1 is one ``make eco-counters`` in the clean-5 clone (``run
 started at 02:03 on commit 45f14b2 (whose place stage is that of 3415895), after the release's top had
 its final database and views, beside the rest of clean-5. The second round's route rule was read
 from commit d4f4fe2, which had landed by the time make reached it (the rule runs it in a make of its
-own). OpenROAD ran on 14 threads throughout (``ECO_THREADS``). The run had not ended when this
-record was written; where it stood is said below. Earlier runs of
+own). OpenROAD ran on 14 threads throughout (``ECO_THREADS``). It ended at 04:50 with exit 0, 167
+minutes after it started. Earlier runs of
 session-by-session work (eco-counters-synth-1 to eco-counters-round2) are kept at the end of this
 record, since the flow was changed on what they showed.
 
@@ -109,44 +109,114 @@ rerouted``. Its route on the kept wiring stopped once::
 
 a counter flop beside the new cells, whose wires were kept; the stop came at the end of the router's
 first pass, 10 minutes in. The second try took up that flop's five wires (``route_retry: 1 cells from
-earlier stops, 5 more wires taken up``) and passed its first pass without a stop, but its markers fell
-only to 3,423, 815, 665, 266, 141, 126, 93, 95, 85 and 85 in ten passes (about 60 minutes), where
-the first round's full route had reached 59 after eight and 0 after fifteen. The rule then allowed 64
-passes and did not count markers left, so a route that ended with markers would have been written
-as clean. It now allows 30 passes and exits with status 4 on markers left, and the rule then runs the
-release's full reroute (commit 6e09f53). The full reroute of the same placement
-(``flow/lib/eco_route.tcl`` with ``ECO_REROUTE_ALL=1``) was started by hand at 04:28 in a scratch
-folder beside the running route, to have its result sooner; it is the rule's fallback, run outside
-make.
+earlier stops, 5 more wires taken up``), passed its first pass without a stop, and was clean after 13
+passes in 67 minutes (3,423, 815, 665, 266, 141, 126, 93, 95, 85, 85, 49, 49, 0 markers), with no
+antenna violation. That run of the rule allowed 64 passes and did not count markers left, so a route
+that ended with markers would have been written as clean; the rule now allows 30 passes, exits with
+status 4 on markers left and then runs the release's full reroute (commit 6e09f53, not yet run). A
+full reroute of the same placement (``flow/lib/eco_route.tcl`` with ``ECO_REROUTE_ALL=1``) was started
+by hand at 04:28 in a scratch folder beside it, to have a result sooner if the route on the kept wiring
+did not converge, and stopped at 04:43, still in its first pass, when that route stood at 49 markers.
 
 Third round
 -----------
 
-Not reached. The script (``flow/eco_counters/vt_swap.tcl``) ran on the first round's route inside the
-second round's rule, with the figures above, and on the bank's clock-tree database in a test with a
-60 ps slew target and a setup target of 400 ps (1,093 and 92 swaps), where it first crashed
-in the setup step (the timing graph is rebuilt under the paths that a swap changes; cells are now
-gathered before any swap).
+On the second round's route and its extracted parasitics (``round3/sargasso_mje/logs/vt_swap.log``)::
+
+    vt_swap: before setup 25.8 ps, hold 5.2 ps, 12 slew and 0 capacitance misses
+    vt_swap: slew round 0 setup 25.8 ps, hold 5.2 ps, 5 slew and 0 capacitance misses
+    vt_swap: after setup 25.8 ps, hold 5.2 ps, 5 slew and 0 capacitance misses
+    vt_swap: 3 cells swapped, 2 refused
+
+Two scan flops of ``g_station[3].u_reply`` (``ev_tag[14]``, ``ev_ppn[0]``) and an inverter of the new
+cones went from LVT to SLVT. Five pins stay over the 320 ps limit, all on nets driven by those two flops
+and by the new inverter ``eco_1634_``, whose SLVT cell has no faster flavour::
+
+    g_station[3].u_reply/_184_/A          320.0  450.8 -130.8 (VIOLATED)
+    g_station[3].u_reply/ev_ppn[23]$_DFF_P_/SI  320.0  389.8  -69.8 (VIOLATED)
+    g_station[3].u_reply/ev_tag[14]$_DFF_P_/QN  320.0  385.5  -65.5 (VIOLATED)
+    g_station[3].u_reply/_177_/A          320.0  377.8  -57.8 (VIOLATED)
+    u_apb/u_regs/u_counters/counter_evictions[29]$_SDFF_PN0_/SI  320.0  377.7  -57.7 (VIOLATED)
+
+The two flop nets are released nets that the first round's full reroute led through the counters'
+area, as in eco-counters-round2 (there ``g_station[3].u_reply/_056_``): ``_184_/A`` stood at 490.8 ps
+on the first route already (``round2/sargasso_mje/reports/eco_drv.rpt``). The route on the kept
+wiring left them as they were, and the release's repair does not see them, since on extracted figures it
+sizes only buffers and inverters. They need a buffer at the driver, routed on the kept wiring, which
+no round does yet.
 
 Results
 -------
 
-No final database of release 1.1 exists from this run yet, so there are no after figures, no
-``[frozen]`` except list (``signoff/sargasso_mje_counters.except.toml`` is the empty placeholder,
-which the rebuilt check will fail until the list that the report stage writes is committed), no
-hand-off and no layout picture. The release's figures, in the ECO's terms, are those of
-``reports/before_metrics.txt`` of the earlier runs: setup +21.0 ps at SS, hold +6.8 ps at FF, worst
-slew 297.2 ps.
+Timing is that of ``timing.tcl`` on each database and its extracted SPEF, in the terms of the release's
+ECO stage (``reports/before_metrics.txt``, ``reports/after_metrics.txt``).
+
+============================== ================ ========================== ==========================
+item                           release          first round (route)        final (third round)
+============================== ================ ========================== ==========================
+setup at SS                    +21.0 ps         -124.3 ps                  +25.8 ps
+hold at FF                     +6.8 ps          -30.2 ps                   +5.2 ps
+hold at SS                     +25.0 ps         -2.6 ps                    +21.3 ps
+pins over the slew limit       0                103                        5
+worst slew (limit 320 ps)      297.2 ps         493.3 ps                   450.8 ps
+capacitance misses             0                0                          0
+============================== ================ ========================== ==========================
+
+Against the release (``compare_layouts.py``, ``reports/eco_figures.txt``): 2,237 cells added (1,933 of
+the cones, 95 in the place stage, 16 hold and 51 slew buffers of the second round, and the rest of its
+repair), 950 removed, 15 resized (3 of them threshold-voltage swaps), 4 moved (resized drivers),
+29,002 nets with new wiring (2,237 of them new) and 15,676 with their released wiring; 8,543 fill cells
+of the release removed or moved. ``cells_added`` is under its bound of 3,057. The except list of the
+``[frozen]`` table, 950 removed and 4 moved cells, is ``signoff/sargasso_mje_counters.except.toml``,
+copied from this build's ``reports/frozen_except.toml``.
 
 Sign-off and own checks
 -----------------------
 
-The four-state check of the patched RTL passed (xcheck-eco-1, ``make xcheck
-XCHECK_RTL=build/eco_counters/rtl``). The ECO's whole ``signoff run``, its own checks on the final
-netlist (``make eco-counters-checks``: scan flush, flat timing, clock report, lookup bound with the
-patched bench, SLVT share, four-state check on both netlists) and its hand-off
-(``make eco-counters-handoff``) have not run. The rules for them are in ``eco/counters/counters.mk``
-and ``make signoff`` runs them after the release's levels (``signoff-eco-counters``).
+The project's own checks on the ECO's final netlist with the released bank
+(``make eco-counters-checks``, run eco-checks-1, in the clean-5 build)::
+
+    SCAN_FLUSH PASS            (10 chains, 19,916 scan flops with the four partitions, the counter flops in their released order)
+    FLAT_TIMING PASS           (func and shift, SS and FF; func at SS +22.1 ps setup, func at FF +3.8 ps hold
+                                register to register inside u_bank0 as in the release, +6.4 ps across a partition edge,
+                                +9.9 ps at ports)
+    CLOCK_REPORT PASS          (both levels, SS and FF)
+    NETLIST_LATENCY lookup_cycles 11 (bound 11), with the patched bench: PASS
+    PASS slvt_share: 0.11% of 43594 cells in build/eco_counters/sargasso_mje/final.v (limit 32%), L=17457 R=26088 SL=49
+    PASS slvt_share: 0.06% of 136182 cells in the whole design (... + 4 x build/mje_bank/final.v) (limit 32%), L=58001 R=78104 SL=77
+    XCHECK PASS                (the patched RTL; xcheck-eco-1 too)
+    XCHECK PASS                (the ECO netlist with the bank netlist)
+
+The ECO's whole sign-off run (so-eco-1, ``signoff run signoff/sargasso_mje_counters.toml -j 14
+--record`` in the clean-5 clone, with the except list copied from this build)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  structure    6 of 6 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 148 s
+    PASS  parasitics   3 of 3 items passed, 151 s
+    FAIL  electrical   9 of 13 items passed, 152 s
+    PASS  slack        39 of 39 items passed, 156 s
+    PASS  corners      11 of 11 items passed, 162 s
+    PASS  crossings    5 of 5 items passed, 168 s
+    PASS  grid         7 of 7 items passed, 175 s
+    PASS  frozen       7 of 7 items passed, 177 s
+    PASS  lvs          7 of 7 items passed, 588 s
+
+``electrical`` fails on the five slew pins above. At 05:29, when this record was written, the run was
+still in its bench, coverage, mutants, gate-level, IR and DRC groups, so its verdict and the rest of
+its items are not recorded here; with ``electrical`` failed it cannot end in SIGNOFF PASS.
+
+The changed top's hand-off (``make eco-counters-handoff``): GDS, netlist, LEF, three Liberty views,
+SPEF without their date lines, twelve SDCs resolved on the ECO's own database, and the ECO's flat timing
+and clock reports, 23 files; their checksums are committed as ``runs/eco_counters/SHA256SUMS``
+(written in this build, not yet compared by any rule, and not a release: the ECO has not passed). The
+layout picture with the 2,237 added cells in red and the 15 resized and 4 moved ones in black is
+``runs/eco_counters_route.png`` (``make eco-counters-image``): the new cells sit in the register
+block's corner of the spine, beside the lower right partition.
 
 Earlier runs
 ------------

@@ -143,5 +143,8 @@ so-bank-7,mje_bank,signoff,0.022,0.000,0.005,,0,3143,23930,"clean-5: whole sign-
 so-top-12,sargasso_mje,signoff,0.0185,0.000,0.0068,,0,5717,37457,"clean-5: whole sign-off run --record: SIGNOFF PASS (29 passed, lock judged: pass); runs/signoff.csv unchanged"
 handoff-4,both,handoff,,,,,,,,"clean-5: make handoff: 38 files, HANDOFF equal to the release list runs/handoff/SHA256SUMS; make handoff-sdc-check: HANDOFF_SDC PASS"
 eco-counters-place-5,sargasso_mje,eco,,,,,,,,"release 1.1 place stage with a repair on global-route parasitics (commits f5ca846, 424edbc): the global route routed only the 2028 nets without wires and read hold -41.5 ps at SS; with the wires taken up first it read -56.8 ps at SS (placement +25.0 ps) and repair_design stopped on EST-0104; put back (45f14b2)"
-eco-counters-make-1,sargasso_mje,eco,-0.1243,,-0.0302,,,,,"clean-5 clone, make eco-counters on 14 threads from 02:03: synthesis, 291 registers matched, 1933 cones cells in, 950 out, 14345 points equal; place as eco-counters-place-3 (95 repair cells, 4 resized); full reroute clean after 15 passes in 75 min; first route -124.3 ps setup, -30.2 ps hold, 103 slew misses; vt swaps alone +26.2 ps setup, 30 slew misses, hold -30.2 ps; release ECO 51 slew buffers, 16 hold buffers, 456 nets; route on kept wiring stopped once on DRT-1231 (counter_hits[26] SE), second try at 85 markers after ten passes when the session ended; not finished"
+eco-counters-make-1,sargasso_mje,eco,0.0258,0.000,0.0052,,0,,,"clean-5 clone, make eco-counters on 14 threads from 02:03 to 04:50, exit 0: 291 registers matched, 1933 cone cells in, 950 out, 14345 points equal; first full reroute clean after 15 passes in 75 min (-124.3 ps setup, -30.2 ps hold, 103 slew misses); vt swaps alone left hold -30.2; release ECO (51 slew, 16 hold buffers, 456 nets) routed on kept wiring: one DRT-1231 stop, then clean after 13 passes in 67 min; third round 3 vt swaps; final +25.8 ps setup SS, +5.2 ps hold FF, 5 slew misses (worst 450.8 ps); 2237 added, 950 removed, 15 resized, 4 moved, 29002 nets with new wiring"
 xcheck-eco-1,sargasso_mje,checks,,,,,,,,"clean-5 clone: make xcheck XCHECK_RTL=build/eco_counters/rtl (the patched RTL): XCHECK PASS"
+eco-checks-1,sargasso_mje,checks,0.0221,,0.0038,,,,,"clean-5 clone: make eco-counters-checks on the ECO netlist: scan flush PASS, flat timing 4 sessions PASS (func SS +22.1 ps setup, FF hold +3.8 ps in u_bank0, +6.4 ps across edges), clock report PASS, netlist latency 11 (bound 11) PASS with the patched bench, SLVT 0.11% top 0.06% whole PASS, xcheck patched RTL and both netlists PASS"
+eco-handoff-1,sargasso_mje,handoff,,,,,,,,"clean-5 clone: make eco-counters-handoff: 23 files of the changed top with SHA256SUMS (runs/eco_counters/SHA256SUMS); make eco-counters-image: runs/eco_counters_route.png"
+so-eco-1,sargasso_mje,signoff,,,,,,,,"clean-5 clone: signoff run signoff/sargasso_mje_counters.toml -j 14 --record from 04:50: electrical FAIL (5 slew pins); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen, lvs PASS; still running at 05:29, verdict not recorded"

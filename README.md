@@ -9,6 +9,8 @@ APB-programmed threshold. The top level (`sargasso_mje`) holds the spine between
 
 ![Top level after routing](runs/sargasso_mje_route.png)
 
+Release 1.1's ECO, new cells in red (run eco-counters-make-1): [runs/eco_counters_route.png](runs/eco_counters_route.png)
+
 **State: release 1.0.2 is signed off at both levels from one uninterrupted clean build (SIGNOFF
 PASS), in a clone where sign-off compares the lock, and a second clean build on a new machine gives
 it again.** One `make -j 2 signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit b73fafc (run
@@ -19,7 +21,7 @@ on that build (rel-bank-3, rel-top-3). Clean-5 (`make -j 3 signoff SIGNOFF_FLAGS
 fresh clone of commit 3415895 on a new machine, 173 minutes) gives both SIGNOFF PASS again (so-bank-7,
 so-top-12), every own check, and the same hand-off checksums. Release 1.1, the first change after
 release (saturating, loadable statistics counters and `ID` 0x4D4A4502, as an ECO on the released top),
-is not yet signed off: its function checks pass (eco-fn-1), and its layout ECO had reached the second round's routing when the last session ended, with no final database, sign-off run, own checks or hand-off yet (see "Release 1.1"). The RTL of release 1.0.x is frozen at
+is not yet signed off: its function checks pass (eco-fn-1), and `make eco-counters` builds its final database from a clean checkout, but five pins stay over the slew limit (see "Release 1.1"). The RTL of release 1.0.x is frozen at
 `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
@@ -73,17 +75,17 @@ those of the targets table below.
 | function groups (lock, design, bench, coverage, mutants) | PASS | PASS, 12 bench runs with `+test=counters` | so-top-11; eco-fn-1 |
 | coverage, lines and branches | 99.25%, 99.11% | 99.26%, 99.15% | so-top-11; eco-fn-1 |
 | mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (the same two survivors, outside the register block) | so-top-11; eco-fn-1 |
-| whole sign-off run | PASS (so-top-11, so-top-12) | not run: no final database yet | |
+| whole sign-off run | PASS (so-top-11, so-top-12) | FAIL on `electrical` (the five slew pins); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen (954 excepted changes) and lvs pass; the other groups were still running when this was written | so-eco-1 |
 | changed registers matched by name and type | | 291 of 291 (288 counter bits, `response_data[0:1]`, `response_error`) | eco-counters-make-1 |
 | netlist change proved against the patched synthesis | | 14,345 points equal, 0 differ | eco-counters-make-1 |
-| cells added by the cones, removed | | 1,933 and 950; placement repair 95 more, 4 resized | eco-counters-make-1 |
-| `cells_added` goal | | at most 3,057 (from the ECO's synthesis); not yet measured | |
-| first route (full reroute), markers and time | | clean after 15 passes, 75 minutes | eco-counters-make-1 |
-| setup at SS, hold at FF, pins over the slew limit after the first route | +18.5 ps, +6.8 ps, 0 (worst 297.2 ps) | -124.3 ps, -30.2 ps, 103 | so-top-11; eco-counters-make-1 |
-| second round | | release ECO: 51 slew buffers, 16 hold buffers, 7 drivers resized, 456 nets; route on the kept wiring at 85 markers after ten passes, not finished | eco-counters-make-1 |
-| final setup, hold, slew, IR, cells resized and moved, nets rerouted | see the targets table | not measured | |
-| own checks on the ECO netlist (flat timing, scan flush, four-state, lookup bound, SLVT) | PASS (clean-4, clean-5) | four-state check on the patched RTL PASS; the rest not run | xcheck-eco-1 |
-| hand-off with checksums | 38 files equal to `runs/handoff/SHA256SUMS` (clean-4, clean-5) | not made | |
+| `cells_added` (goal at most 3,057, from the ECO's synthesis) | | 2,237 (1,933 of the cones, the rest repair buffers) | eco-counters-make-1 |
+| cells removed, resized, moved | | 950, 15 (3 threshold-voltage swaps), 4 | eco-counters-make-1 |
+| nets with new wiring | | 29,002 of 44,678 (first round a full reroute) | eco-counters-make-1 |
+| setup at SS | +21.0 ps (ECO's timing script; sign-off +18.5 ps) | +25.8 ps | eco-counters-make-1 |
+| hold at FF | +6.8 ps | +5.2 ps | eco-counters-make-1 |
+| pins over the 320 ps slew limit, worst slew | 0, 297.2 ps | 5, 450.8 ps (two released scan-flop nets rerouted through the counters' area, one new inverter) | eco-counters-make-1 |
+| own checks on the ECO netlist (flat timing, scan flush, four-state, lookup bound, SLVT) | PASS (clean-4, clean-5) | PASS: scan flush, flat timing (func SS setup +22.1 ps, FF hold +3.8 ps inside a copy, +6.4 ps across partition edges), clock report, lookup 11 cycles with the patched bench, SLVT 0.11% top and 0.06% whole, four-state on the patched RTL and both netlists | eco-checks-1, xcheck-eco-1 |
+| hand-off with checksums | 38 files equal to `runs/handoff/SHA256SUMS` (clean-4, clean-5) | 23 files with SHA256SUMS (`runs/eco_counters/SHA256SUMS`), not a release | eco-handoff-1 |
 
 ## Targets and results
 
@@ -136,16 +138,15 @@ Closed:
 
 Open:
 
-- release 1.1's layout: `make eco-counters` has not yet run to its end. In eco-counters-make-1 the
-  first route was clean and the second round's route on the kept wiring stood at 85 markers after ten
-  passes when the session ended; the rule now stops that route after 30 passes or with markers left
-  and runs the full reroute (commit 6e09f53), which is untried in make. The third round
-  (threshold-voltage swaps on the routed database) has not run on a second-round route.
-- release 1.1's whole sign-off run, the `[frozen]` except list (committed as an empty placeholder;
-  the rebuilt check fails until the report stage's list is committed), the measured `cells_added`,
-  the own checks on the ECO netlist, its hand-off and checksums, and the layout picture with the new
-  cells marked (`make eco-counters-image`). `make signoff` now ends with `signoff-eco-counters`, so a
-  clean `make signoff` fails until these pass; none has run end to end.
+- release 1.1's layout: `make eco-counters` ran from a clean build to its end (eco-counters-make-1,
+  167 minutes), but five pins stay over the 320 ps slew limit, up to 450.8 ps: two released scan flops
+  of `g_station[3].u_reply` whose nets the first round's full reroute led through the counters' area,
+  and one new inverter, all already SLVT. They need a buffer at the driver routed on the kept wiring,
+  which no round does yet, so the ECO's sign-off run fails on `electrical` (so-eco-1). The second
+  round's rule now also stops its route on the kept wiring after 30 passes or with markers left and
+  runs the full reroute (commit 6e09f53), a path not yet run in make.
+- release 1.1's release bars, and a clean `make signoff` with the ECO in it (it now ends with
+  `signoff-eco-counters`, so it fails until the ECO passes); the ECO's hand-off checksums are committed but no rule compares them yet.
 - E-1 as filed asks for the held route first: it was tried (eco-counters-route-1, 2,942 markers after
   four passes) and is now run only with `ECO_HELD_ROUTE=1`; the first round goes straight to the full
   reroute. This departs from the fix text of E-1 in the review table, and no second review of the
