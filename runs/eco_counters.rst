@@ -206,9 +206,21 @@ The ECO's whole sign-off run (so-eco-1, ``signoff run signoff/sargasso_mje_count
     PASS  frozen       7 of 7 items passed, 177 s
     PASS  lvs          7 of 7 items passed, 588 s
 
-``electrical`` fails on the five slew pins above. At 05:29, when this record was written, the run was
-still in its bench, coverage, mutants, gate-level, IR and DRC groups, so its verdict and the rest of
-its items are not recorded here; with ``electrical`` failed it cannot end in SIGNOFF PASS.
+Later in the run::
+
+    FAIL  clocks       14 of 16 items passed, 2313 s
+            fail slew/func/TT: 145.85 ps (at most 60), u_evict_merge/g_bank[3].u_fifo/entry_value[164]$_DFF_P_/CLK; 3 of 6256 pins over
+    PASS  constrained, exceptions, sdc, bench, power, coverage
+
+So a second miss: three clock pins of one leaf of the register tree in ``u_evict_merge`` stand at
+145.9 ps of slew at TT against 60 ps. The full reroute takes up every wire that is not power or
+ground, clock nets too, and the ECO's own timing script and the swap round judge signal slew only, so
+nothing in the ECO saw it. The clock nets need to keep their released wiring, or be judged and
+repaired after the route; cause not yet read from the layout.
+
+``electrical`` fails on the five slew pins above. At 05:36, when this record was last written, the run was
+still in its mutants, gate-level, IR and DRC groups, so its verdict and the rest of
+its items are not recorded here; with ``electrical`` and ``clocks`` failed it cannot end in SIGNOFF PASS.
 
 The changed top's hand-off (``make eco-counters-handoff``): GDS, netlist, LEF, three Liberty views,
 SPEF without their date lines, twelve SDCs resolved on the ECO's own database, and the ECO's flat timing

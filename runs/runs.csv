@@ -147,4 +147,4 @@ eco-counters-make-1,sargasso_mje,eco,0.0258,0.000,0.0052,,0,,,"clean-5 clone, ma
 xcheck-eco-1,sargasso_mje,checks,,,,,,,,"clean-5 clone: make xcheck XCHECK_RTL=build/eco_counters/rtl (the patched RTL): XCHECK PASS"
 eco-checks-1,sargasso_mje,checks,0.0221,,0.0038,,,,,"clean-5 clone: make eco-counters-checks on the ECO netlist: scan flush PASS, flat timing 4 sessions PASS (func SS +22.1 ps setup, FF hold +3.8 ps in u_bank0, +6.4 ps across edges), clock report PASS, netlist latency 11 (bound 11) PASS with the patched bench, SLVT 0.11% top 0.06% whole PASS, xcheck patched RTL and both netlists PASS"
 eco-handoff-1,sargasso_mje,handoff,,,,,,,,"clean-5 clone: make eco-counters-handoff: 23 files of the changed top with SHA256SUMS (runs/eco_counters/SHA256SUMS); make eco-counters-image: runs/eco_counters_route.png"
-so-eco-1,sargasso_mje,signoff,,,,,,,,"clean-5 clone: signoff run signoff/sargasso_mje_counters.toml -j 14 --record from 04:50: electrical FAIL (5 slew pins); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen, lvs PASS; still running at 05:29, verdict not recorded"
+so-eco-1,sargasso_mje,signoff,,,,,,,,"clean-5 clone: signoff run signoff/sargasso_mje_counters.toml -j 14 --record from 04:50: electrical FAIL (5 slew pins), clocks FAIL (3 clock pins at 145.85 ps at TT, limit 60, one leaf in u_evict_merge); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen, lvs, constrained, exceptions, sdc, bench, power, coverage PASS; still running at 05:36, verdict not recorded"

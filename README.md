@@ -21,7 +21,7 @@ on that build (rel-bank-3, rel-top-3). Clean-5 (`make -j 3 signoff SIGNOFF_FLAGS
 fresh clone of commit 3415895 on a new machine, 173 minutes) gives both SIGNOFF PASS again (so-bank-7,
 so-top-12), every own check, and the same hand-off checksums. Release 1.1, the first change after
 release (saturating, loadable statistics counters and `ID` 0x4D4A4502, as an ECO on the released top),
-is not yet signed off: its function checks pass (eco-fn-1), and `make eco-counters` builds its final database from a clean checkout, but five pins stay over the slew limit (see "Release 1.1"). The RTL of release 1.0.x is frozen at
+is not yet signed off: its function checks pass (eco-fn-1), and `make eco-counters` builds its final database from a clean checkout, but five pins stay over the slew limit and three clock pins over the clock slew limit (see "Release 1.1"). The RTL of release 1.0.x is frozen at
 `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
@@ -75,7 +75,7 @@ those of the targets table below.
 | function groups (lock, design, bench, coverage, mutants) | PASS | PASS, 12 bench runs with `+test=counters` | so-top-11; eco-fn-1 |
 | coverage, lines and branches | 99.25%, 99.11% | 99.26%, 99.15% | so-top-11; eco-fn-1 |
 | mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (the same two survivors, outside the register block) | so-top-11; eco-fn-1 |
-| whole sign-off run | PASS (so-top-11, so-top-12) | FAIL on `electrical` (the five slew pins); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen (954 excepted changes) and lvs pass; the other groups were still running when this was written | so-eco-1 |
+| whole sign-off run | PASS (so-top-11, so-top-12) | FAIL on `electrical` (the five slew pins) and `clocks` (three clock pins of one leaf in `u_evict_merge` at 145.9 ps at TT against 60 ps: the full reroute takes up clock wires too); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen (954 excepted changes), lvs, constrained, exceptions, sdc, bench, power and coverage pass; the other groups were still running when this was written | so-eco-1 |
 | changed registers matched by name and type | | 291 of 291 (288 counter bits, `response_data[0:1]`, `response_error`) | eco-counters-make-1 |
 | netlist change proved against the patched synthesis | | 14,345 points equal, 0 differ | eco-counters-make-1 |
 | `cells_added` (goal at most 3,057, from the ECO's synthesis) | | 2,237 (1,933 of the cones, the rest repair buffers) | eco-counters-make-1 |
@@ -142,7 +142,7 @@ Open:
   167 minutes), but five pins stay over the 320 ps slew limit, up to 450.8 ps: two released scan flops
   of `g_station[3].u_reply` whose nets the first round's full reroute led through the counters' area,
   and one new inverter, all already SLVT. They need a buffer at the driver routed on the kept wiring,
-  which no round does yet, so the ECO's sign-off run fails on `electrical` (so-eco-1). The second
+  which no round does yet, so the ECO's sign-off run fails on `electrical` (so-eco-1). It also fails on `clocks`: the full reroute takes up the clock nets' wires as well, and one leaf in `u_evict_merge` came out at 145.9 ps of clock slew at TT against 60 ps, which nothing in the ECO judges. The second
   round's rule now also stops its route on the kept wiring after 30 passes or with markers left and
   runs the full reroute (commit 6e09f53), a path not yet run in make.
 - release 1.1's release bars, and a clean `make signoff` with the ECO in it (it now ends with
