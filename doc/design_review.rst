@@ -16,8 +16,8 @@ is part of the specification, and each row names the testbench run
 A fault is high when it returns wrong data, loses data, hangs a port or lets a
 sign-off run pass a design that breaks a limit. It is medium when it misses a
 target or leaves firmware unable to recover without a reset, and low when it
-leaves the hand-off or its records short of what integration needs. No run named here
-has been run on the RTL, and the state column gives the result.
+leaves the hand-off or its records short of what integration needs. Every test
+and run named in the table has been run, and the state column gives its result.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -141,7 +141,9 @@ has been run on the RTL, and the state column gives the result.
        simulation cannot show metastability, so the structure is the fix and
        the crossing check of the sign-off is the evidence.
      - ``+test=reset_apb``, ``+test=reset_clk``, sign-off crossing check
-     - The bench runs pass on the RTL of commit b179d38. The sign-off crossing check has not run yet.
+     - The bench runs pass on the RTL of commit b179d38. The sign-off
+       crossing check passes at both levels in clean build clean-5 (so-bank-7,
+       so-top-12).
    * - DR-10
      - A poisoned set could not be named or cleared through the ports of the
        bank, so ``POISON`` and ``POISON_CLEAR`` had nothing to act on, and a

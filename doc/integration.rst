@@ -38,7 +38,7 @@ Clocks and resets
    * - ``pclk``
      - 10 ns (100 MHz)
      - Asynchronous to ``clk``. Enters on the north edge. Must run during
-       reset.
+       reset. It may stop between accesses, outside either reset.
    * - ``rst_n``
      - active low
      - Asserted asynchronously and released through a synchroniser inside.
@@ -47,7 +47,8 @@ Clocks and resets
    * - ``presetn``
      - active low
      - Asserted asynchronously and released through a synchroniser inside.
-       It resets only the APB interface.
+       It resets only the APB interface. Hold it low for at least three
+       ``pclk`` cycles.
 
 The two resets need no sequence between them. Either can be asserted alone
 while the other domain runs. The block's constraints bound the delay from each

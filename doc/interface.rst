@@ -244,8 +244,9 @@ cycle. The data are sampled in the transfer cycle only, so a source may change
 or withdraw an update that has not been taken. ``hu_ready`` is 0 while the
 engine is in reset, until the four banks and the dirty counts have finished
 their sweeps and ``CTRL.enable`` is 1, and whenever the port's input buffer is
-full. Clearing ``CTRL.enable`` brings ``hu_ready`` to 0 within a few cycles,
-and updates already taken are still applied.
+full. ``hu_ready`` and ``gu_ready`` follow a write of ``CTRL.enable`` within
+two ``clk`` cycles after its ``apb_pready``, and updates already taken are
+still applied.
 
 An update with op 0 or 1 is applied to the bank that its LPN hashes to. An
 update with op 2 or 3 is taken, counted in ``UPDATES`` and ``RESERVED``, and
@@ -284,9 +285,10 @@ The journal is a sequence of pages of 256 beats on an AXI4-Stream port.
 ``jr_tlast`` are stable while ``jr_tvalid`` is 1 and ``jr_tready`` is 0.
 ``jr_tvalid`` does not wait for ``jr_tready``. ``jr_tlast`` is 1 on beat 255
 of each page and on no other beat. When the sink holds ``jr_tready`` low, the
-packer fills its second page buffer and then stops taking records, and the
-back-pressure reaches ``hu_ready`` and ``gu_ready`` through the eviction
-credits and the bank queues.
+packer fills its second page buffer, holds at most one more record for the
+next page, and then stops taking records. The back-pressure reaches
+``hu_ready`` and ``gu_ready`` through the eviction credits and the bank
+queues.
 
 A page is 4,096 bytes. Page bit ``k`` is bit ``k mod 8`` of byte ``k / 8``.
 Beat ``b`` carries page bits ``128b`` to ``128b + 127`` in ``jr_tdata[127:0]``,
@@ -350,7 +352,9 @@ lpn 0), the page closes and is streamed as usual. A flush of an empty page has
 no effect. A record that reaches the packer in the cycle of the flush goes into
 either page (the order is free), and records keep their order across the page
 boundary. A flush that arrives while the packer is still padding a page for an
-earlier flush has no effect.
+earlier flush has no effect. While ``jr_tready`` is 1, the padding ends and
+``PAGES`` counts the page within 256 cycles after the flush, and a flush after
+that is taken.
 
 Writeback port
 ==============
@@ -466,7 +470,7 @@ release 1.1 differs, its value follows in brackets.
      - WO
      - 
      - Bit 0 arm, [5:4] bank. A write with bit 0 = 1 arms the injection in
-       that bank.
+       that bank. A write with bit 0 = 0 has no effect.
    * - 0x02C
      - ``INJECT_MASK_LO``
      - RW
@@ -531,9 +535,12 @@ cycle add two. One cycle adds at most 2 to ``UPDATES``, ``RESERVED`` and
 for each bank), and at most 1 to the other counters. A record counted in
 ``EVICTIONS`` or a page counted in ``PAGES`` may not have been streamed yet.
 Counts are compared with the port traffic once the traffic has stopped and the
-last lookup, record and page have left the engine. The two halves of
-``SEQ_NEXT`` are read by separate accesses, so they match only if no page
-closes between the reads.
+last lookup, record and page have left the engine. With no lookup or flush and
+with ``jr_tready`` at 1, every accepted update has been applied, and its record
+has passed to the packer and the dirty counts, within 515 cycles after the
+later of its acceptance and the last cycle with ``jr_tready`` low. The two
+halves of ``SEQ_NEXT`` are read by separate accesses, so they match only if no
+page closes between the reads.
 
 Release 1.1 changes ``ID`` and the nine counters from ``UPDATES`` to
 ``WB_REQUESTS`` (0x040 to 0x060). Every other register, the ports and the
@@ -597,8 +604,9 @@ A way whose word the update takes from an earlier update in the pipeline
 ``lk_rsp_error`` is 1 for every lookup of a poisoned set, and for a lookup whose
 read found an uncorrectable way. The hit, trim and PPN of the reply are
 formed as usual, also when an update held at the top supplies them. Every
-lookup of the set presented after an APB read has shown the poisoning (in
-``POISON``, ``STATUS`` or ``ECC_UNCORRECTABLE``) reports the error, until the
+lookup of the set presented after an APB read that reflects the update read
+that poisoned it (``POISON`` showing the set, ``STATUS`` bit 4 + k set by it,
+or ``ECC_UNCORRECTABLE`` including its count) reports the error, until the
 ``POISON_CLEAR`` write for the set completes. Lookups presented while the
 poisoning update or the clear is on its way may report the error or not.
 
@@ -717,19 +725,24 @@ port behaviour is as follows.
   ports open once the sweeps are done and ``CTRL.enable`` has been written.
 * APB access while ``rst_n`` is low, in the first cycle after its release, and
   until the sweeps are done. The access completes in the first cycle of its
-  access phase with ``apb_pslverr`` = 1 and has no effect. An access in flight
-  when ``rst_n`` falls completes in the same way, or normally if it was
-  acknowledged before the reset reached the crossing. Either way the reset
+  access phase with ``apb_pslverr`` = 1 and has no effect. An access set up in
+  ``pclk`` cycle ``f`` or ``f + 1``, where ``f`` is the first ``pclk`` cycle
+  with ``rst_n`` low, fails after at most two wait cycles. An access in flight
+  when ``rst_n`` falls also fails with no effect, or completes normally if it
+  was acknowledged before the reset reached the crossing. Either way the reset
   then returns the registers to their reset values.
-* ``presetn`` low. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and
-  no access takes place. Traffic on the ``clk`` ports goes on unchanged. A write
-  in flight when ``presetn`` falls has either taken effect as a whole or not at
+* ``presetn`` low. From ``pclk`` cycle ``f + Ap`` on, where ``f`` is the first
+  ``pclk`` cycle with ``presetn`` low, ``apb_pready``, ``apb_pslverr`` and
+  ``apb_prdata`` are 0 and no access takes place. An access can still complete
+  before that. Traffic on the ``clk`` ports goes on unchanged. A write in
+  flight when ``presetn`` falls has either taken effect as a whole or not at
   all. An access phase that the bus holds open through the reset completes
   with ``apb_pslverr`` = 1 after the release.
 * APB access in the first cycle after ``presetn`` is released. The access waits
   with ``apb_pready`` = 0 until both ends of the crossing leave reset, ``Rp``
-  ``pclk`` cycles after the release, and then completes as a normal access, or
-  with an error if the ``clk`` side is in reset or sweeping.
+  ``pclk`` cycles after the release, and then completes as a normal access.
+  While the ``clk`` side is in reset or sweeping, the access fails in the first
+  cycle of its access phase instead.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -752,6 +765,10 @@ port behaviour is as follows.
      - 4 ``pclk`` cycles for the bus interface; an access presented in the
        first cycle completed after 7 wait cycles in the bench (run
        ``reset_apb``), the crossing's own reset taking the rest
+   * - Ap
+     - From the first ``pclk`` cycle with ``presetn`` low to the first cycle in
+       which the APB outputs are held at 0
+     - 3 ``pclk`` cycles
 
 A reset input released or asserted close to a clock edge can be seen one cycle
 later.

@@ -75,9 +75,9 @@ is invertible for 32 bits. The eviction merge rebuilds the LPN of a record with
 the inverse, which is the XOR of ``rotl(h, k)`` for k in {0, 2, 4, 8, 11, 12,
 14, 17, 22, 23, 24, 30, 31}. Both functions are defined once, as
 ``page_hash`` and ``page_unhash`` in ``mje_pkg``, and each takes one cycle.
-Consecutive LPNs fall into consecutive banks (LPN 0 to 3 into banks 0 to 3 of
-set 0, LPN 4 to 7 into set 1), so sequential writes spread over all banks and
-sets.
+The four LPNs of each aligned group of four fall into the four banks (LPN 0 to
+3 into banks 0 to 3 of set 0, LPN 4 to 7 into set 1), so sequential writes
+spread over all banks and sets.
 
 Entry and SEC-DED
 -----------------
@@ -225,8 +225,9 @@ The top contains the following units, from the south edge to the north edge.
   files after reset.
 * APB. Only the bus interface runs on ``pclk``. Registers and counters are in
   the ``clk`` domain, so the counters see all ``clk`` events. Each access
-  crosses once by a request/acknowledge handshake, one ``mje_sync`` in each
-  direction.
+  crosses once by a request/acknowledge handshake, and the bus interface also
+  takes the engine-ready flag from ``clk``. The crossings are listed under
+  Clocks.
 * Reset synchronisers and a pipelined reset tree, described under Resets.
 
 SRAMs, clock gates and synchronisers are used only through the wrappers
@@ -581,10 +582,15 @@ Clocks
      - ``shift``
      - Scan shift with ``scan_en`` = 1 and ``test_mode`` = 1.
 
+The function does not depend on the ratio of ``clk`` to ``pclk``. Timing is
+closed at the periods above.
+
 Clock uncertainty is 35 ps for setup and 8 ps for hold. Timing uses 5% OCV
-derates on cells and 10% on the SRAMs, which have a typical view only. The only
-crossings between ``clk`` and ``pclk`` are the APB request and acknowledge
-(``mje_sync``) and the reset crossings (``mje_reset_sync``).
+derates on cells and 10% on the SRAMs, which have a typical view only. The
+crossings between ``clk`` and ``pclk`` are the APB request, acknowledge and
+engine-ready flag (one ``mje_sync`` each), the command and response words,
+which are held stable while their request or acknowledge is high, and the reset
+crossings (``mje_reset_sync``).
 
 ``clk`` enters on the south edge at the spine, and its trunk runs up the spine
 with one tap to the clock pin of each partition. ``pclk`` enters on the north

@@ -146,14 +146,15 @@ Open:
   round's rule now also stops its route on the kept wiring after 30 passes or with markers left and
   runs the full reroute (commit 6e09f53), a path not yet run in make.
 - release 1.1's release bars, and a clean `make signoff` with the ECO in it (it now ends with
-  `signoff-eco-counters`, so it fails until the ECO passes); the ECO's hand-off checksums are committed but no rule compares them yet.
+  `signoff-eco-counters`; with the ECO's two misses in `signoff/pending` its run ends SIGNOFF OPEN, which exits 0, so `make signoff` passes without signing the ECO off); the ECO's hand-off checksums are committed but no rule compares them yet.
 - E-1 as filed asks for the held route first: it was tried (eco-counters-route-1, 2,942 markers after
   four passes) and is now run only with `ECO_HELD_ROUTE=1`; the first round goes straight to the full
   reroute. This departs from the fix text of E-1 in the review table, and no second review of the
   change was held.
 - CI with the patched top on an idle machine has not been timed (ci-4 took 3,165 s beside other runs).
 
-Nothing is in `signoff/pending`, which is empty. For release 1.0.x, by class: timing, electrical, IR,
+`signoff/pending` holds only the two misses of release 1.1's ECO (`sargasso_mje_counters:electrical`
+and `sargasso_mje_counters:clocks`). For release 1.0.x, by class: timing, electrical, IR,
 DRC, LVS, clocks and function have no open item. DRC ran on the 125 of the die's 624 windows that
 sign-off drew (its default seed) and found no judged marker; sign-off has no antenna rules for the kit.
 
