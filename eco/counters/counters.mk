@@ -89,13 +89,15 @@ $(ECO_TOP)/eco_place.odb: $(ECO_TOP)/place.sum
 
 # Routing of the changed nets alone, every other wire held, was tried first (E-1): in run
 # eco-counters-route-1 it stood at 2,942 markers after four passes (40 minutes), where the full route
-# of the same placement ends clean, so the rule goes straight to the release's reroute of every signal
-# wire on the kept guides, and ECO_HELD_ROUTE=1 tries the held route again first. On DRT-1231
-# (status 3) or markers left after its passes, the held route falls back to the full reroute.
+# of the same placement ends clean, so the rule goes straight to a reroute of every signal wire on the
+# kept guides, and ECO_HELD_ROUTE=1 tries the held route again first. On DRT-1231 (status 3) or markers
+# left after its passes, the held route falls back to the full reroute. The full reroute is the ECO's
+# own (flow/eco_counters/route_full.tcl), which keeps the clock nets' wiring; where it stops on DRT-1231,
+# the release's reroute of every wire, clock nets too, runs instead.
 ECO_HELD_ROUTE ?= 0
 
 $(ECO_TOP)/route.sum: $(ECO_TOP)/eco_place.odb $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/route_held.tcl $(ECO_SCRIPTS)/route_splice.tcl \
-		flow/lib/eco_route.tcl FORCE
+		$(ECO_SCRIPTS)/route_full.tcl flow/lib/eco_route.tcl FORCE
 	$(hash_inputs)
 
 $(ECO_TOP)/route.odb: $(ECO_TOP)/route.sum
@@ -105,6 +107,8 @@ $(ECO_TOP)/route.odb: $(ECO_TOP)/route.sum
 		$(ECO_RUN) -log $(ECO_TOP)/logs/route_held.log $(ECO_SCRIPTS)/route_held.tcl; status=$$?; \
 		if [ $$status -eq 0 ]; then \
 			$(ECO_RUN) -log $(ECO_TOP)/logs/route_splice.log $(ECO_SCRIPTS)/route_splice.tcl; status=$$?; fi; fi; \
+	if [ $$status -eq 3 ]; then \
+		ECO_OUTPUT=route.odb $(ECO_RUN) -log $(ECO_TOP)/logs/route_full.log $(ECO_SCRIPTS)/route_full.tcl; status=$$?; fi; \
 	if [ $$status -eq 3 ]; then \
 		ECO_REROUTE_ALL=1 ECO_OUTPUT=route.odb $(ECO_RUN) -log $(ECO_TOP)/logs/eco_reroute.log flow/lib/eco_route.tcl \
 		|| exit 1; \
@@ -132,10 +136,15 @@ $(ECO_ROUND)/sargasso_mje/eco.sum: $(ECO_TOP)/route.odb $(ECO_ROUND_SPEF) $(ECO_
 # (flow/eco_counters/vt_swap.tcl), which move no wire. If they meet setup, hold and the electrical limits,
 # their database is the second round's; otherwise the release's ECO and full reroute run on the first
 # round's database as it was routed.
-$(ECO_ROUND)/sargasso_mje/eco.sum: $(ECO_SCRIPTS)/vt_swap.tcl
+$(ECO_ROUND)/sargasso_mje/eco.sum: $(ECO_SCRIPTS)/vt_swap.tcl $(ECO_SCRIPTS)/slew_buffer.tcl $(ECO_SCRIPTS)/route_full.tcl \
+		$(ECO_SCRIPTS)/clock_slew.tcl
 
+# The clock slew of the first route at TT is written first, for the record only (the limit is judged on
+# the final database by eco-counters-checks).
 $(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 	@mkdir -p $(ECO_ROUND)/sargasso_mje/logs
+	-SOURCE_DB=$(ECO_TOP)/route.odb SOURCE_SPEF=$(ECO_ROUND)/eco_parasitics/SS.spef ECO_CLOCK_TAG=first_route \
+		$(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/clock_slew.log $(ECO_SCRIPTS)/clock_slew.tcl
 	rm -f $(ECO_ROUND)/sargasso_mje/reports/vt_swap_status.txt
 	SOURCE_DB=$(ECO_TOP)/route.odb TARGET_DB=$(ECO_ROUND)/sargasso_mje/swap_first.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics \
 		$(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/vt_swap_first.log $(ECO_SCRIPTS)/vt_swap.tcl
@@ -144,11 +153,13 @@ $(ECO_ROUND)/sargasso_mje/route.odb: $(ECO_ROUND)/sargasso_mje/eco.sum
 		mv $(ECO_ROUND)/sargasso_mje/swap_first.odb $@; exit 0; fi; \
 	$(MAKE) --no-print-directory $(ECO_ROUND)/sargasso_mje/rerouted.odb && cp $(ECO_ROUND)/sargasso_mje/rerouted.odb $@
 
-# The release's repair, then its wiring kept but for the changed nets (flow/eco_counters/route_retry.tcl):
-# on each stop at DRT-1231 the cell of the pin that the log names has its wires taken up too, and after
-# ECO_ROUTE_TRIES stops, or with markers left after its passes (status 4), the release's reroute of every
-# signal wire on the kept guides runs. The first
-# round's full reroute took 15 passes (run eco-counters-route-3), and the release's second round 22.
+# The release's repair, then a buffer on each net that the swap session above left over the slew target
+# and the repair did not change (flow/eco_counters/slew_buffer.tcl), then the wiring kept but for the
+# changed nets (flow/eco_counters/route_retry.tcl): on each stop at DRT-1231 the cell of the pin that
+# the log names has its wires taken up too, and after ECO_ROUTE_TRIES stops, or with markers left after
+# its passes (status 4), the ECO's full reroute (route_full.tcl, clock wiring kept) runs, and the
+# release's reroute of every wire if that stops on DRT-1231. The first round's full reroute took 15
+# passes (run eco-counters-route-3), and the release's second round 22.
 ECO_ROUTE_TRIES ?= 3
 ECO_TAKE_UP := $(ECO_ROUND)/sargasso_mje/take_up.txt
 
@@ -159,6 +170,8 @@ $(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum $(ECO_
 	ECO_OUTPUT=rerouted.odb ECO_PARASITICS=$(ECO_ROUND)/eco_parasitics $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco.log \
 		flow/lib/eco.tcl
 	if [ -f $(ECO_ROUND)/sargasso_mje/eco_place.odb ]; then \
+		ECO_SLEW_NETS=$(ECO_ROUND)/sargasso_mje/reports/slew_nets.txt $(ECO_ROUND_RUN) \
+			-log $(ECO_ROUND)/sargasso_mje/logs/slew_buffer.log $(ECO_SCRIPTS)/slew_buffer.tcl || exit 1; \
 		status=3; try=0; \
 		while [ $$status -eq 3 ] && [ $$try -lt $(ECO_ROUTE_TRIES) ]; do \
 			try=$$((try + 1)); log=$(ECO_ROUND)/sargasso_mje/logs/route_retry_$$try.log; \
@@ -170,6 +183,9 @@ $(ECO_ROUND)/sargasso_mje/rerouted.odb: $(ECO_ROUND)/sargasso_mje/eco.sum $(ECO_
 				echo "eco-counters: route stopped on DRT-1231 (try $$try), cells to take up: $$(sort -u $(ECO_TAKE_UP) | wc -l)"; fi; \
 		done; \
 		if [ $$status -eq 3 ] || [ $$status -eq 4 ]; then \
+			ECO_OUTPUT=rerouted.odb $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/route_full.log \
+				$(ECO_SCRIPTS)/route_full.tcl; status=$$?; fi; \
+		if [ $$status -eq 3 ]; then \
 			ECO_REROUTE_ALL=1 ECO_OUTPUT=rerouted.odb $(ECO_ROUND_RUN) -log $(ECO_ROUND)/sargasso_mje/logs/eco_reroute.log \
 				flow/lib/eco_route.tcl || exit 1; \
 		elif [ $$status -ne 0 ]; then exit $$status; fi; \
@@ -271,8 +287,19 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS) SCAN_TOP_NETLIST=$(ECO_TOP)/final.v F
 
 .PHONY: eco-counters-checks eco-counters-handoff eco-counters-handoff-sdc signoff-eco-counters
 
+# clock slew at TT on the final database, which the swap rounds do not time
+$(ECO_CHECKS)/clock_slew.done: $(ECO_TOP)/final.odb $(ECO_TOP)/sargasso_mje_typical.spef $(ECO_FLOW_LIB) $(ECO_SCRIPTS)/clock_slew.tcl
+	@mkdir -p $(ECO_CHECKS)/sargasso_mje/reports $(ECO_CHECKS)/sargasso_mje/logs
+	SOURCE_DB=$(ECO_TOP)/final.odb SOURCE_SPEF=$(ECO_TOP)/sargasso_mje_typical.spef ECO_CLOCK_TAG=final \
+		LEVEL=sargasso_mje BUILD_DIR=$(ECO_CHECKS) SDC_FILE=$(ECO_SDC) THREADS=4 BLOCK_VIEW_ROOT=$(dir $(ECO_BANK)) \
+		$(OPENROAD) -exit -no_init -threads 4 -log $(ECO_CHECKS)/sargasso_mje/logs/clock_slew.log $(ECO_SCRIPTS)/clock_slew.tcl \
+		&& echo "CLOCK_SLEW PASS ($$(head -1 $(ECO_CHECKS)/sargasso_mje/reports/clock_slew_final.txt))" \
+		|| { echo "CLOCK_SLEW FAIL ($$(head -1 $(ECO_CHECKS)/sargasso_mje/reports/clock_slew_final.txt 2>/dev/null))"; exit 1; }
+	touch $@
+
 eco-counters-checks: eco-counters
 	status=0; \
+	$(MAKE) $(ECO_CHECKS)/clock_slew.done || status=1; \
 	$(MAKE) -k scan-flush-top flat-timing clock-report netlist-latency slvt-final $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) xcheck XCHECK_RTL=$(ECO_COUNTERS)/rtl CHECKS_DIR=$(ECO_CHECKS)/rtl || status=1; \
 	$(MAKE) xcheck XCHECK_NETLISTS="$(ECO_TOP)/final.v $(ECO_BANK)/final.v" CHECKS_DIR=$(ECO_CHECKS)/netlist || status=1; \

@@ -157,6 +157,39 @@ for {set round 0} {$round < 20 && [worst_setup] < 0} {incr round} {
 }
 
 report_state after
+
+# The nets that still carry a pin over the target after the swaps, for the second round's buffering
+# (flow/eco_counters/slew_buffer.tcl): a line each with the net's database name, its worst pin and that
+# pin's slew. A swap cannot help where the driver is a register or has no faster flavour, nor where the
+# route led the net far round the counters' area.
+set_max_transition $slew_target_ps [current_design]
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set_max_transition $slew_limit_ps [current_design]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK" || [dict exists $slew_nets [$db_net getName]]} {
+    continue
+  }
+  dict set slew_nets [$db_net getName] "$pin_name $slew"
+}
+set handle [open $build_dir/reports/slew_nets.txt w]
+dict for {name worst} $slew_nets {
+  puts $handle "$name $worst"
+}
+close $handle
+puts "vt_swap: [dict size $slew_nets] nets with a pin over [format %.0f $slew_target_ps] ps after the swaps"
 set handle [open $build_dir/reports/vt_swaps.txt w]
 foreach entry $swaps {
   puts $handle $entry
