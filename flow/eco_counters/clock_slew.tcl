@@ -16,12 +16,36 @@ read_spef -corner typical $::env(SOURCE_SPEF)
 
 set clock_slew_limit_ps 60
 
-# every pin on a clock net but its driver, with the larger of its rise and fall slews
+# The clock pins of the tree's sinks, registers and SRAMs, with the larger of their rise and fall slews.
+# The inputs of the tree's own buffers and clock gates, and the partitions' clock pins, are left out, as
+# sign-off leaves them: on the released top its clock slew check reads 44.7 ps at TT (so-top-9), where
+# the inputs of four leaf buffers on the register trunk stand at 93 to 96 ps and the partitions' clock
+# pins at up to 59.2 ps.
 set block [ord::get_db_block]
+set tree_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set tree_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
 set slews {}
 set pins 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $tree_cells [[$iterm getInst] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
     continue
   }
   set sta_net [get_nets -quiet [$net getName]]
@@ -29,6 +53,10 @@ foreach net [$block getNets] {
     error "clock_slew: the timer has no net [$net getName]"
   }
   foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $tree_cells [$inst getName]] || [$inst isBlock]} {
+      continue
+    }
     lappend slews [list [get_full_name $pin] [get_property $pin slew_max]]
     incr pins
   }
