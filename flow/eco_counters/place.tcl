@@ -231,7 +231,9 @@ foreach {file entries} [list repair_added $repair_added resized $resized moved $
 
 # New wiring for every net with a changed pin, and within eco_neighbour_um of a changed cell for the
 # nets of the neighbours too: a new cell beside an old pin can leave that pin without an access point
-# (DRT-1231) while the pin's old wire stands.
+# (DRT-1231) while the pin's old wire stands. The neighbours' clock nets keep their wiring, since no
+# register moves: rerouted, a leaf of u_evict_merge came out at 145.85 ps of clock slew at TT against
+# 60 ps (run so-eco-1).
 set eco_neighbour_um 1.0
 set changed_nets [dict create]
 foreach name $netlist_nets {
@@ -240,11 +242,11 @@ foreach name $netlist_nets {
     dict set changed_nets $name $net
   }
 }
-proc add_inst_nets {inst} {
+proc add_inst_nets {inst {kept {POWER GROUND}}} {
   upvar changed_nets changed_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni $kept} {
       dict set changed_nets [$net getName] $net
     }
   }
@@ -287,7 +289,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$near && [[$inst getMaster] getType] eq "CORE"} {
-    add_inst_nets $inst
+    add_inst_nets $inst {POWER GROUND CLOCK}
     incr neighbours
   }
 }
