@@ -34,14 +34,20 @@ stage (rule's output)           what it does
                                 two sites of room and every other cell locked; the release's repair
                                 (drivers sized on the extracted figures, ``repair_design`` with a fifth
                                 of the slew limit kept back, ``repair_timing`` with 10 ps of hold);
-                                global route
-``route.odb``                   the release's reroute of every signal wire on the kept guides; the
-                                held route of the changed nets alone runs first only with
-                                ``ECO_HELD_ROUTE=1``
-``round2/.../route.odb``        threshold-voltage swaps on the first route (``vt_swap.tcl``); if they
-                                leave a miss, the release's ECO (``flow/lib/eco.tcl``) on the first
-                                route, routed on the kept wiring with the pins that stop the router
-                                taken up (``route_retry.tcl``), the full reroute after three stops
+                                the wires of changed nets and of their neighbours' signal nets taken
+                                up (clock nets keep theirs); global route
+``route.odb``                   reroute of every signal wire on the kept guides, clock wiring kept
+                                (``route_full.tcl``; the release's reroute of every wire after a
+                                DRT-1231 stop); the held route of the changed nets alone runs first
+                                only with ``ECO_HELD_ROUTE=1``
+``round2/.../route.odb``        clock slew at TT of the first route, for the record
+                                (``clock_slew.tcl``); threshold-voltage swaps on the first route
+                                (``vt_swap.tcl``), which list the nets still over the slew target; if
+                                they leave a miss, the release's ECO (``flow/lib/eco.tcl``) on the
+                                first route, a buffer beside the driver of each listed net that the
+                                repair left (``slew_buffer.tcl``), routed on the kept wiring with the
+                                pins that stop the router taken up (``route_retry.tcl``), the full
+                                reroute after three stops
 ``round3/.../route.odb``        threshold-voltage swaps on the second round's route
 ``final.odb`` and after         block masters, final DEF and netlist, SPEF, stream, three timing views
 ``reports/*``                   timing before and after, the change against the release, the
@@ -229,6 +235,55 @@ and clock reports, 23 files; their checksums are committed as ``runs/eco_counter
 layout picture with the 2,237 added cells in red and the 15 resized and 4 moved ones in black is
 ``runs/eco_counters_route.png`` (``make eco-counters-image``): the new cells sit in the register
 block's corner of the spine, beside the lower right partition.
+
+Fixes for the two misses of so-eco-1
+------------------------------------
+
+The sign-off run so-eco-1 failed on ``electrical`` (five pins over the 320 ps slew limit) and on
+``clocks`` (three clock pins of the leaf ``clknet_3_3_0_u_evict_merge/g_bank[3].u_fifo/entry_clk[1]``
+at 145.85 ps at TT against 60 ps). Three changes were made for them, on a new machine whose release
+build for the ECO is run eco-base-1 (top ``final.odb`` MD5 f3caacdb, as before):
+
+- Clock wiring. The place stage took up the wires of every net on a cell within 1 um of a changed
+  cell, clock nets included (227 clock nets, the ``u_evict_merge`` leaf among them), and the full
+  reroute then took up every wire that was left. The neighbours' clock nets now keep their wiring
+  (``place.tcl``; no register moves in this ECO), and the full reroute is the ECO's own
+  ``route_full.tcl``, which takes up every signal wire and keeps the clock nets'. The release's
+  reroute of every wire runs only if it stops on DRT-1231. In eco-counters-make-3 the first route
+  starts with ``route_full: 34271 signal wires taken up, 528 clock nets keep their wiring``.
+- Clock slew is now judged. ``clock_slew.tcl`` reads a routed database at TT with its extracted
+  parasitics and reports the clock pins of the tree's sinks over 60 ps, counted as sign-off counts
+  them: on the released top it reads 6,256 pins and 44.73 ps, where sign-off's clock slew check read
+  44.7 ps (so-top-9). It fails with exit 4 on a bank database whose leaf buffer
+  ``clkbuf_leaf_10_u_gc_queue/gated_clk`` was cut from BUFx8 to BUFx2 (20 pins over, worst 62.75 ps)
+  and passes the released bank (40.29 ps), run cs-trial-1. A first version that also counted the
+  inputs of the tree's buffers read 95.72 ps on the released top, at leaf buffers on the register
+  trunk that sign-off does not judge. The second round writes it for the first route, for the
+  record, and ``make eco-counters-checks`` runs it on the final database as ``CLOCK_SLEW``.
+- Slew buffers. The release's repair estimates the wires that it works on from placement, so a net
+  that the first route led round the counters' area keeps its routed slew, and a swap cannot help a
+  register or a cell already at SLVT. The first round's swap session now lists every net still over
+  the target after its swaps (``reports/slew_nets.txt``), and after the release's repair
+  ``slew_buffer.tcl`` puts a buffer (BUFx4, BUFx8 over eight loads) beside the driver of each listed
+  net that the repair left with its wire, taking over all its loads; both nets are then routed on the
+  kept wiring with the rest of the round. On a copy of the bank's routed database with three listed
+  nets it added three buffers (1.5 um of legalisation in all), and ``route_retry.tcl`` routed them
+  clean after one DRT-1231 stop on an untouched pin (sb-trial-1).
+
+Run eco-counters-make-2 (from 20:32) kept 301 clock nets only, since the place stage had already
+taken up the others; it was stopped in its route, and ``place.tcl`` was changed as above.
+Run eco-counters-make-3 is ``make eco-counters`` from 20:46 on commit ebf0572 in the eco-base-1 build,
+on 14 threads.
+
+Its netlist and place stages gave the figures of eco-counters-make-1 (95 repair cells, 4 resized,
+7,291 neighbour cells, now 9,670 nets to route again instead of 9,897). The first route with the
+clock wiring kept stood at 16,188, 2,209, 1,352, 306, 158, 107, 29, 17 and 13 markers after its first
+nine passes, 100 minutes in, and was still in its tenth pass at 22:33, when this record was written;
+make-1's full reroute had needed 15 passes and 75 minutes on the earlier machine, on which the
+release's levels also built in about half the time (eco-base-1 took 225 minutes to the top's final
+database). The working period ended before the route did, so the run was stopped with it: the first
+route's clock slew, the slew list, the buffers and the later rounds have no result yet, and the two
+misses of so-eco-1 stay in ``signoff/pending``.
 
 Earlier runs
 ------------

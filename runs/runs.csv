@@ -148,3 +148,9 @@ xcheck-eco-1,sargasso_mje,checks,,,,,,,,"clean-5 clone: make xcheck XCHECK_RTL=b
 eco-checks-1,sargasso_mje,checks,0.0221,,0.0038,,,,,"clean-5 clone: make eco-counters-checks on the ECO netlist: scan flush PASS, flat timing 4 sessions PASS (func SS +22.1 ps setup, FF hold +3.8 ps in u_bank0, +6.4 ps across edges), clock report PASS, netlist latency 11 (bound 11) PASS with the patched bench, SLVT 0.11% top 0.06% whole PASS, xcheck patched RTL and both netlists PASS"
 eco-handoff-1,sargasso_mje,handoff,,,,,,,,"clean-5 clone: make eco-counters-handoff: 23 files of the changed top with SHA256SUMS (runs/eco_counters/SHA256SUMS); make eco-counters-image: runs/eco_counters_route.png"
 so-eco-1,sargasso_mje,signoff,,,,,,,,"clean-5 clone: signoff run signoff/sargasso_mje_counters.toml -j 14 --record from 04:50: electrical FAIL (5 slew pins), clocks FAIL (3 clock pins at 145.85 ps at TT, limit 60, one leaf in u_evict_merge); lock, rebuilt, design, placement, size, structure, equiv, parasitics, slack, corners, crossings, grid, frozen, lvs, constrained, exceptions, sdc, bench, power, coverage PASS; still running at 05:36, verdict not recorded"
+eco-base-1,sargasso_mje,final,,,,,,,,"new machine, /work/main at 2dc8bc1 (release flow unchanged since 3415895): make -j 3 sargasso_mje-final sargasso_mje-views mje_bank-abstract for the ECO, 16:55 to 20:40 (225 min, beside the trials below), exit 0; top final.odb MD5 f3caacdb as in clean-3 to clean-5"
+drain-probe-1,sargasso_mje,function,,,,,,,,"scratch Verilator model of the RTL outside the repository (no test added), time from an update's acceptance to its record leaving the eviction merge: depth 16 random pages 95 cycles with the sink ready, 356 with a stall, 464 with one dirty-count file, clears and stalls swept; depth 7 371; against the derived bound of 515 cycles at depth 7 (interface, registers); a flush during a stall took 616 at depth 7, so the bound is stated with no lookup or flush"
+sb-trial-1,mje_bank,eco,,,,,,,,"flow/eco_counters/slew_buffer.tcl on a copy of the bank's route.odb with three listed register-driven nets and one unknown name: 3 BUFx4 added beside their drivers (1.5 um displacement in all), unknown name left; route_retry.tcl on 4 threads: try 1 stopped on DRT-1231 at u_host_queue/entries[186] SE (an untouched pin), try 2 with that cell taken up clean (0 violations)"
+cs-trial-1,sargasso_mje,checks,,,,,,,,"flow/eco_counters/clock_slew.tcl (sinks only, TT, limit 60 ps): released top 6,256 pins, worst 44.73 ps (sign-off so-top-9 44.7 ps), exit 0; released bank 3,417 pins, 40.29 ps, exit 0; bank with leaf buffer clkbuf_leaf_10_u_gc_queue/gated_clk cut from BUFx8 to BUFx2: 20 pins over, worst 62.75 ps, exit 4. A first version that also counted the tree's buffer inputs read 95.72 ps on the released top (leaf buffers on the register trunk) and was narrowed to sign-off's count"
+eco-counters-make-2,sargasso_mje,route,,,,,,,,"make eco-counters on eco-base-1 from 20:32: netlist and place as in make-1 (95 repair cells, 4 resized); route_full kept 301 clock nets but the place stage had taken up 227 clock nets of neighbour cells, the u_evict_merge leaf of so-eco-1 among them; stopped at 20:45 in the route, place.tcl changed to keep neighbours' clock wiring"
+eco-counters-make-3,sargasso_mje,route,,,,,,,,"make eco-counters on eco-base-1 from 20:46, commit ebf0572: place as make-1 (95 repair cells, 4 resized), 9,670 nets to route again; route_full: 34,271 signal wires taken up, 528 clock nets keep their wiring; markers 16,188, 2,209, 1,352, 306, 158, 107, 29, 17, 13 after nine passes (100 min); still routing at 22:33, stopped with the working period: no routed result"

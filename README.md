@@ -21,7 +21,7 @@ on that build (rel-bank-3, rel-top-3). Clean-5 (`make -j 3 signoff SIGNOFF_FLAGS
 fresh clone of commit 3415895 on a new machine, 173 minutes) gives both SIGNOFF PASS again (so-bank-7,
 so-top-12), every own check, and the same hand-off checksums. Release 1.1, the first change after
 release (saturating, loadable statistics counters and `ID` 0x4D4A4502, as an ECO on the released top),
-is not yet signed off: its function checks pass (eco-fn-1), and `make eco-counters` builds its final database from a clean checkout, but five pins stay over the slew limit and three clock pins over the clock slew limit (see "Release 1.1"). The RTL of release 1.0.x is frozen at
+is not yet signed off: its function checks pass (eco-fn-1), and `make eco-counters` builds its final database from a clean checkout, but its sign-off run so-eco-1 found five pins over the slew limit and three clock pins over the clock slew limit. The flow now keeps the clock wiring, buffers the nets that the repair leaves over the slew target, and judges clock slew at TT; that flow has not yet run to its end (see "Release 1.1" and the open items). The RTL of release 1.0.x is frozen at
 `MJE_QUEUE_DEPTH` = 7 (commit 05f4bdf). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the hand-off in [doc/integration.rst](doc/integration.rst).
@@ -61,8 +61,9 @@ The layout change is `make eco-counters` on the released top's final database (`
 the patched RTL is synthesised, the 291 changed registers (288 counter bits, two ID bits and the
 error flag) are matched by name and type, their fan-in cones are copied into the database and proved
 equal to the new synthesis, the new cells are placed with every other cell locked, and the level is
-routed and repaired in three rounds (full reroute; the release's repair routed on the kept wiring;
-threshold-voltage swaps that move no wire). `make signoff` runs it after the release's levels, then
+routed and repaired in three rounds (a reroute of every signal wire with the clock wiring kept; the
+release's repair and a buffer on each net still over the slew target, routed on the kept wiring;
+threshold-voltage swaps that move no wire), and clock slew at TT is judged on the final database. `make signoff` runs it after the release's levels, then
 the ECO's `signoff run`, its own checks (`make eco-counters-checks`) and its hand-off
 (`make eco-counters-handoff`, with SHA256SUMS); `make release-eco-counters` runs its release bars.
 
@@ -138,13 +139,24 @@ Closed:
 
 Open:
 
-- release 1.1's layout: `make eco-counters` ran from a clean build to its end (eco-counters-make-1,
-  167 minutes), but five pins stay over the 320 ps slew limit, up to 450.8 ps: two released scan flops
-  of `g_station[3].u_reply` whose nets the first round's full reroute led through the counters' area,
-  and one new inverter, all already SLVT. They need a buffer at the driver routed on the kept wiring,
-  which no round does yet, so the ECO's sign-off run fails on `electrical` (so-eco-1). It also fails on `clocks`: the full reroute takes up the clock nets' wires as well, and one leaf in `u_evict_merge` came out at 145.9 ps of clock slew at TT against 60 ps, which nothing in the ECO judges. The second
-  round's rule now also stops its route on the kept wiring after 30 passes or with markers left and
-  runs the full reroute (commit 6e09f53), a path not yet run in make.
+- release 1.1's layout. `make eco-counters` ran from a clean build to its end (eco-counters-make-1,
+  167 minutes), and its sign-off run so-eco-1 failed on `electrical` (five pins over the 320 ps slew
+  limit, up to 450.8 ps, on nets that the first round's full reroute led through the counters' area)
+  and on `clocks` (one leaf in `u_evict_merge` at 145.9 ps of clock slew at TT against 60 ps, after
+  the place stage and the full reroute had taken up its clock wires). Since then the place stage
+  keeps the neighbours' clock wiring, the full reroute (`flow/eco_counters/route_full.tcl`) keeps
+  every clock net's wiring, the second round buffers each net that the first round's swaps leave over
+  the slew target and the repair leaves with its wire (`slew_buffer.tcl`, tried on the bank's
+  routed database: sb-trial-1), and `make eco-counters-checks` judges clock slew at TT
+  (`clock_slew.tcl`, which reads the released top as sign-off does, 44.73 ps, and fails on a bad
+  input: cs-trial-1). Run eco-counters-make-3 of that flow was still in its first route when this
+  was written (13 markers after nine passes, 100 minutes in), so neither fix has a routed result yet, and the two misses stay in
+  `signoff/pending`. The second round's fallback to the full reroute (status 4) has still not run.
+- time: on this machine the release's levels took 225 minutes to the top's final database
+  (eco-base-1), the ECO's first route alone over 100 minutes, and the ECO's sign-off run about
+  an hour, so a new machine cannot go from an empty build to the ECO's sign-off in one six-hour
+  working period; the ECO should be started as soon as the release's top has its final database
+  and spef files.
 - release 1.1's release bars, and a clean `make signoff` with the ECO in it (it now ends with
   `signoff-eco-counters`; with the ECO's two misses in `signoff/pending` its run ends SIGNOFF OPEN, which exits 0, so `make signoff` passes without signing the ECO off); the ECO's hand-off checksums are committed but no rule compares them yet.
 - E-1 as filed asks for the held route first: it was tried (eco-counters-route-1, 2,942 markers after
